@@ -31,7 +31,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=hot", "+test=bank", "+test=collide", "+test=flush", "+test=config",
+                 "+test=core_reset", "+test=egress_reset", "+test=reset_stages", "+test=random +seed=1",
+                 "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/agg_model.py",

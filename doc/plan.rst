@@ -1,0 +1,382 @@
+===================================
+agg_combiner implementation plan
+===================================
+
+The partial-aggregate combiner merges query records from the receive parser
+into per-group partial aggregates held in SRAM, and sends evicted and flushed
+groups to the DMA engine. It is one flat hard block, ``agg_combiner``, laid out
+on the seven-layer ASAP7 stack (M1 to M7) and placed twice on the NIC, once per
+200G port. The behaviour at the ports is specified in the agg_combiner
+interface specification. This document specifies how the block is built: its
+units, pipeline, clocks and resets, floorplan, power grid, scan and the
+budgets behind them.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Unit
+     - Modules
+     - Contents
+   * - ingress
+     - ``agg_ingress``, ``agg_hash``
+     - input skid register with registered ``in_ready``, configuration
+       decode, 64-to-10 bit XOR fold hash (2 bank bits, 8 slot bits), one
+       credit counter for each bank queue and one for the response queue,
+       FLUSH and STATS barrier, epoch register, broadcast register
+   * - bank (four)
+     - ``agg_bank``, ``agg_bank_queue``, ``agg_bank_pipe``,
+       ``agg_table_ram``
+     - bank queue of ``BANK_QUEUE_DEPTH`` records, four-stage bank pipeline,
+       init and flush walkers, two SRAM wrappers
+   * - egress
+     - ``agg_egress``, ``agg_emit_queue``, ``agg_resp_queue``,
+       ``agg_stats``, ``agg_cdc_fifo``, ``agg_out_stage``
+     - one emission queue of 4 entries for each bank, response queue of 4
+       entries, statistics counters, round-robin arbiter, 8-entry
+       Gray-pointer FIFO to ``egress_clk``, two-entry output skid register
+   * - common
+     - ``agg_clock_gate``, ``agg_sync``, ``agg_reset_sync``
+     - clock gate wrapper, two-flop synchronizer with clear, reset
+       synchronizer
+
+The SRAM, the clock gate cell and every synchronizer are instantiated only
+through these wrappers.
+
+Data flow
+=========
+
+Ingress registers each beat, decodes it and hashes the key of a record to a
+bank and a slot. A record is steered by credit: ingress holds one credit for
+each entry of each bank queue and moves the record into the broadcast
+register only when its bank has a free credit. The broadcast register drives
+one bus along the north strip, and each bank queue takes the records that are
+addressed to it. No ready signal crosses the die.
+
+Each bank pipeline takes its queue head, reads the table entry of its slot,
+merges the record and writes the entry back. A valid entry that the record
+replaces is pushed into the bank's emission queue. The egress arbiter takes
+one beat a cycle from the four emission queues and the response queue, round
+robin, and writes it into the crossing FIFO. The output stage in the egress
+domain drives ``out_valid`` and ``out_data`` from flip-flops.
+
+Credit loop
+-----------
+
+A credit is taken at cycle t when a record enters the broadcast register.
+The record is written into the bank queue at the end of t+1 and can be issued
+at t+2. The queue returns the credit through one register, so that the
+credit can be spent again at t+4. The loop is therefore four cycles, and a
+single bank can take one record a cycle only with a queue depth of at least
+four. Depth 2 caps a hot group at 0.5 records a cycle and depth 3 at 0.75.
+
+``BANK_QUEUE_DEPTH`` is accepted from 4 to 8. A model of four queues served
+every two cycles gives 0.997 records a cycle at depth 4 for random hashing
+and 0.9997 at depth 5, and 1.0 for a hot group at depth 4 or more. Each depth
+step adds about 1,800 placed cells.
+
+Bank pipeline
+=============
+
+Each bank has one single-port table of 256 slots, made of two
+``fakeram_256x128`` macros that share address and control.
+
+.. list-table:: Table layout
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+   * - key and sum
+     - 63:0
+     - key
+   * -
+     - 127:64
+     - sum
+   * - count
+     - 31:0
+     - count
+   * -
+     - 63:32
+     - minimum
+   * -
+     - 95:64
+     - maximum
+   * -
+     - 96
+     - valid
+   * -
+     - 112:97
+     - epoch
+   * -
+     - 127:113
+     - written as zero
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - S0 issue
+     - Pick the queue head or a walker operation. Compare its slot with every
+       operation in flight. Reserve an emission credit. Then either read the
+       SRAM or mark the operation as a hit on the youngest in-flight
+       operation of that slot.
+   * - S1 read
+     - SRAM access. The read data is registered at the end of the stage.
+   * - S2 merge
+     - Take the entry from the read register or from the in-flight operation
+       that was hit. Merge only if the entry is valid, its key is equal and
+       its epoch is the current one. Otherwise install the record and evict a
+       valid entry with its own epoch. Release the emission credit when
+       nothing is evicted.
+   * - S3 write
+     - Write both macros and push an eviction or flush entry to the emission
+       queue.
+
+The read is sampled at the end of S0 and the write at the end of S3, so the
+read-to-write window is four cycles. A read cannot take place in a cycle in
+which S3 writes, since the write has priority. S1 to S3 never stall, so the
+distance between an operation and the operation it hit is fixed at S0. The
+entry that S2 needs is in S3 or in one of the last two written entries, which
+are held for forwarding. A hit therefore never stalls, and a hot group issues
+one operation a cycle and uses the port only for writes. A bank fed distinct
+groups alternates reads and writes and takes one record every two cycles.
+Four banks at half load give one record a cycle for uniformly hashed groups.
+
+The S3-to-S2 forwarding loop (forward select, 64-bit key compare, 64-bit add,
+select, register) is the critical path of the block.
+
+Emission credits
+----------------
+
+Each emission queue holds 4 entries, and its bank holds 4 emission credits.
+S0 reserves one for every operation, S2 releases it when the operation emits
+nothing, and the egress returns it when the entry leaves the queue. A hot
+group holds at most three credits, so one entry can wait in the queue
+without slowing it.
+
+Walkers
+-------
+
+After a core reset the init walker writes the valid bit of all 256 entries
+clear, and ``in_ready`` stays low until every bank has finished.
+
+On FLUSH, once ingress has drained every queue and pipeline, the epoch
+advances and every bank walks its table through its own pipeline, so walker
+operations obey the same forwarding rules as records. A walker operation
+emits a valid entry of an older epoch as FLUSH and writes the slot invalid.
+It writes nothing for any other entry. While a walk runs, S0 gives the walker
+at least one issue in every four cycles and holds the queue head until the
+port is free for the walker's read. A walk of 256 slots therefore ends within
+4 x 256 + 8 = 1,032 cycles of the epoch advance, not counting cycles in which
+the bank waits for an emission credit.
+
+Epochs and configuration
+========================
+
+FLUSH closes the current epoch. Ingress holds the beats behind it until all
+bank queues and pipelines are empty, then advances the epoch and starts the
+walks. S2 never merges into an entry of another epoch, so each valid entry of
+the closed epoch is emitted once, by its walk or by a new-epoch record that
+evicts it first. FLUSH_DONE enters arbitration only when every walk has ended
+and no emission queue holds an entry of the closed epoch. A second FLUSH
+waits at ingress until the first FLUSH_DONE has left the response queue,
+because a walk can end while FLUSH_DONE is still held behind its epoch's
+entries, and a new epoch advance at that point would let the first
+FLUSH_DONE follow and count the second epoch's groups.
+
+STATS waits for the same barrier as FLUSH, so that its counters cover
+exactly the records before it. An unknown opcode gives an ERROR response at
+once. Each configuration beat waits at ingress for a response-queue credit,
+and FLUSH takes the credit for its FLUSH_DONE when it is accepted, so the
+response queue can never overflow.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Domain
+   * - ``core_clk``
+     - 1.1 GHz (909 ps)
+     - 100 MHz
+     - ingress, banks, egress arbiter, FIFO write side
+   * - ``egress_clk``
+     - 800 MHz (1250 ps)
+     - 100 MHz
+     - FIFO read side, output stage
+
+The clocks are asynchronous. Only Gray pointers, FIFO words and the reset
+handshake cross between them, each through ``agg_sync``.
+
+No ASAP7 scan flip-flop has an asynchronous reset, so every flip-flop resets
+synchronously. Each reset port passes through its own three-flop
+``agg_reset_sync``. ``in_ready`` is cleared from the second stage, one cycle
+ahead of the stage that resets the core, so it is low in every cycle in which
+the core reset is asserted.
+
+Reset of one domain
+-------------------
+
+The crossing FIFO is emptied by a request and acknowledge handshake. The
+side in reset holds its request until the other side has stopped pushing or
+popping and has acknowledged. The words dropped at an egress reset are
+counted from the stopped pointers. Both pointers and their synchronizers are
+then cleared, and neither side resumes until request and acknowledge have
+both fallen. A reset pulse of one cycle is stretched to the full handshake.
+
+A core reset alone empties the queues and pipelines, runs the init walk and
+empties the crossing FIFO. The output stage keeps the words it has already
+taken and offers them until the DMA engine takes them, because withdrawing
+``out_valid`` without a transfer would break the valid/ready protocol on a
+port whose domain is not in reset. An egress reset alone clears the output
+stage and empties the crossing FIFO. The core domain keeps its state and
+waits at the arbiter until the handshake has ended.
+
+Clock gating
+------------
+
+Clock gates sit behind ``agg_clock_gate`` at the queue entries, FIFO entries
+and pipeline register groups. Every gate enable is ORed with its domain's
+reset, so a synchronous reset reaches every register behind a closed gate.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 909 ps and 1250 ps
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns on both clock ports
+
+In ``shift`` the gates pass the clock and the reset synchronizers are
+bypassed, so the reset ports drive the domain resets directly.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - core period, setup uncertainty, hold uncertainty
+     - 909 ps, 27.3 ps, 8 ps
+   * - egress period, setup uncertainty
+     - 1250 ps, 37.5 ps
+   * - shift period, setup uncertainty
+     - 10 ns, 300 ps
+   * - ``in_data``, ``in_valid`` input delay
+     - 400 ps
+   * - ``in_ready`` output delay
+     - 380 ps
+   * - ``out_data``, ``out_valid`` output delay
+     - 560 ps
+   * - ``out_ready`` input delay
+     - 520 ps
+   * - OCV derate
+     - 5% early and late, 10% on the SRAMs, whose Liberty is typical only
+   * - SRAM clock to output, setup, hold (typical view)
+     - 218 ps, 50 ps, 50 ps
+   * - insertion delay, skew
+     - at most 350 ps and 80 ps on each clock at every corner, counting every
+       sink, SRAM clock pins included
+
+Every port register sits next to its pin, and ``in_ready`` and ``out_ready``
+touch only registers. The port budgets leave 482 ps inside the block from
+``in_data`` to its register, 502 ps from a clock edge to ``in_ready``, 693 ps
+from ``out_ready`` and 653 ps from a clock edge to ``out_data``, before clock
+latency. The SRAM read path leaves 909 - 1.1 x 218 - 27.3 = 642 ps for
+the wire to the S1 register and its setup.
+
+Placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty
+must be within 5% of the period before the RTL is frozen: core WNS at least
+-45 ps and egress WNS at least -62 ps.
+
+Size and floorplan
+==================
+
+The cells are estimated at 17,000 scan flip-flops of 0.3645 um2 and 31,000
+other cells of about 0.09 um2, near 9,300 um2. The eight macros of
+16.72 x 84.0 um take 11,236 um2. At 50% utilization the core is near
+41,070 um2, which a 3:2 rectangle gives as about 248 x 166 um. The outline is
+computed from the synthesized area by the floorplan script and fixed at RTL
+freeze.
+
+The eight macros stand in one row across the middle of the core, as four
+bank tiles from west to east. In each tile the key and sum macro is mirrored
+(MY), so that its pins face the count macro's pins across a channel of at
+least 14 um, which holds the bank's SRAM-facing registers. The tiles stand
+back to back, so the row is 8 x 16.72 + 4 x 14 = 189.8 um wide, and the west
+and east zones share the rest of the core width. The east zone is wider,
+because the egress holds four times the cells of the ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west zone
+     - ingress, ``in_*`` pins on the west edge
+   * - north strip
+     - broadcast bus and bank queues
+   * - macro row
+     - bank pipelines in the channels
+   * - south strip
+     - emission buses to the egress
+   * - east zone
+     - egress and the egress clock domain, ``out_*`` pins on the east edge
+
+``core_clk`` enters at the middle of the north edge and ``egress_clk`` above
+the east zone. The reset and scan pins are on the north edge. Only M5 to M7
+cross the macros.
+
+Power grid
+==========
+
+M1 and M2 follow the rows. Straps run on M5 (vertical), M6 (horizontal) and
+M7 (vertical), each within 20% of its layer's tracks, and none on M4 outside
+the macros' own pins. M5 straps cross each macro's M4 supply pins. The chip
+feeds the M7 straps at the points of a 40 um array for each supply net, with
+the VDD and VSS arrays offset by 20 um.
+
+Static IR drop is judged at SS with 3 mW added for each SRAM, against 2.5% of
+the 0.63 V supply (15.75 mV) a rail. This limit is the block's share. The
+chip's own grid drop adds to it.
+
+Clock tree
+==========
+
+Each clock is built as one tree from its north pin, with a trunk on M6 and
+M7 under a double-width rule. The SRAM clock pins are balanced with the
+flip-flops, with no planned offset, since any offset counts against the
+80 ps skew. Hold at the SRAM inputs (50 ps, 55 ps with the derate) is closed
+at FF with delay cells in the channels. About 1,100 SRAM input pins at up to
+five cells each make up to 5,500 cells, which the placed count includes.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop, stitched by location into 12 chains
+within 10% of the mean (about 1,400 each). Chains keep to one domain, except
+one, which joins the egress flip-flops to core ones through a lockup latch.
+No chain ends on a synchronizer's first stage.
