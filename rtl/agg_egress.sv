@@ -174,21 +174,18 @@ module agg_egress (
   end
 
   // groups of the closed epoch emitted since the walk started
-  // the stale flags are registered to keep the epoch compare off the adder,
-  // and FLUSH_DONE is released at least two cycles after the last of them
+  // the count of stale pushes is registered to keep the epoch compare off the
+  // adder, and FLUSH_DONE is released at least two cycles after the last push
   logic [31:0] flush_count;
-  logic [3:0]  stale_seen;
   logic [2:0]  stale_sum;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      stale_seen <= '0;
+      stale_sum <= '0;
     end else begin
-      stale_seen <= push_stale;
+      stale_sum <= 3'(push_stale[0]) + 3'(push_stale[1]) + 3'(push_stale[2]) + 3'(push_stale[3]);
     end
   end
-
-  assign stale_sum = 3'(stale_seen[0]) + 3'(stale_seen[1]) + 3'(stale_seen[2]) + 3'(stale_seen[3]);
 
   always_ff @(posedge core_clk) begin
     if (core_rst | walk_start_seen) begin

@@ -20,13 +20,15 @@ module agg_emit_queue (
 
   localparam int EMIT_QUEUE_DEPTH = 4;
   localparam int INDEX_WIDTH = $clog2(EMIT_QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(EMIT_QUEUE_DEPTH + 1);
 
   // arrival register
-  // it loads every cycle without an enable, so the bank output drives only
-  // flip-flop inputs at this end of the south strip
+  // the bank drives the push from its S3 flip-flops, so the south strip wires
+  // end here in flip-flop inputs and the gate enable only
   logic         arrival_valid;
   logic [239:0] arrival_group;
   logic         arrival_flush;
+  logic         arrival_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,7 +38,15 @@ module agg_emit_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  agg_clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     arrival_group <= push_group;
     arrival_flush <= push_flush;
   end
@@ -103,8 +113,25 @@ module agg_emit_queue (
   assign arrival_closed = arrival_valid & (arrival_group[239:224] == closed_epoch);
   assign closed_pending = (|entry_closed) | arrival_closed;
 
+  // occupancy
+  // head_valid is a register computed from the next occupancy, so that the
+  // arbiter starts from a flip-flop
+  logic [COUNT_WIDTH-1:0] occupancy;
+  logic [COUNT_WIDTH-1:0] occupancy_next;
+
+  assign occupancy_next = occupancy + COUNT_WIDTH'(arrival_valid) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      occupancy <= occupancy_next;
+      head_valid <= occupancy_next != '0;
+    end
+  end
+
   // head through a one-hot select
-  assign head_valid = |(entry_valid & read_select);
   assign head_flush = |(entry_flush & read_select);
 
   always_comb begin

@@ -17,8 +17,8 @@ module agg_resp_queue #(
 
   localparam int RESP_QUEUE_DEPTH = 4;
   localparam int INDEX_WIDTH = $clog2(RESP_QUEUE_DEPTH);
+  localparam int COUNT_WIDTH = $clog2(RESP_QUEUE_DEPTH + 1);
 
-  logic [RESP_QUEUE_DEPTH-1:0]            entry_valid;
   logic [RESP_QUEUE_DEPTH-1:0]            entry_flush_done;
   logic [RESP_QUEUE_DEPTH-1:0][WIDTH-1:0] entry_word;
   logic [INDEX_WIDTH-1:0]                 write_index;
@@ -46,16 +46,6 @@ module agg_resp_queue #(
 
     assign entry_word[entry] = word;
     assign entry_flush_done[entry] = flush_done;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        entry_valid[entry] <= 1'b0;
-      end else if (push & (write_index == INDEX_WIDTH'(entry))) begin
-        entry_valid[entry] <= 1'b1;
-      end else if (pop & read_select[entry]) begin
-        entry_valid[entry] <= 1'b0;
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -72,8 +62,25 @@ module agg_resp_queue #(
     end
   end
 
+  // occupancy
+  // head_valid is a register computed from the next occupancy, so that the
+  // arbiter starts from a flip-flop
+  logic [COUNT_WIDTH-1:0] occupancy;
+  logic [COUNT_WIDTH-1:0] occupancy_next;
+
+  assign occupancy_next = occupancy + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      occupancy <= occupancy_next;
+      head_valid <= occupancy_next != '0;
+    end
+  end
+
   // head through a one-hot select
-  assign head_valid = |(entry_valid & read_select);
   assign head_flush_done = |(entry_flush_done & read_select);
 
   always_comb begin

@@ -18,44 +18,36 @@ module agg_stats (
   output logic [31:0]  dropped
 );
 
-  // event registers
+  // event counts
+  // the bank pulses are counted as they are registered, so the adders start
+  // from a flip-flop
+  function automatic logic [2:0] ones(input logic [3:0] events);
+    return 3'(events[0]) + 3'(events[1]) + 3'(events[2]) + 3'(events[3]);
+  endfunction
+
   logic       accept_seen;
-  logic [3:0] merge_seen;
-  logic [3:0] install_seen;
-  logic [3:0] evict_seen;
-  logic [3:0] flush_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accept_seen <= 1'b0;
-      merge_seen <= '0;
-      install_seen <= '0;
-      evict_seen <= '0;
-      flush_seen <= '0;
-    end else begin
-      accept_seen <= record_accepted;
-      merge_seen <= stat_merge;
-      install_seen <= stat_install;
-      evict_seen <= stat_evict;
-      flush_seen <= stat_flush;
-    end
-  end
-
-  // counters
   logic [2:0] merge_sum;
   logic [2:0] install_sum;
   logic [2:0] evict_sum;
   logic [2:0] flush_sum;
 
-  function automatic logic [2:0] ones(input logic [3:0] events);
-    return 3'(events[0]) + 3'(events[1]) + 3'(events[2]) + 3'(events[3]);
-  endfunction
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accept_seen <= 1'b0;
+      merge_sum <= '0;
+      install_sum <= '0;
+      evict_sum <= '0;
+      flush_sum <= '0;
+    end else begin
+      accept_seen <= record_accepted;
+      merge_sum <= ones(stat_merge);
+      install_sum <= ones(stat_install);
+      evict_sum <= ones(stat_evict);
+      flush_sum <= ones(stat_flush);
+    end
+  end
 
-  assign merge_sum = ones(merge_seen);
-  assign install_sum = ones(install_seen);
-  assign evict_sum = ones(evict_seen);
-  assign flush_sum = ones(flush_seen);
-
+  // counters
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted <= '0;

@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each reviewer worked
+concrete cases through one kind of failure across the whole design: ordinary
+operation, limits and errors and mode changes, and budgets. Every finding
+below was shown with a failing case and the plan was fixed. A second review
+of the plan added the last two rows.
+
+Test names are the testbench runs (``+test=NAME``). Rows whose cover is a
+sign-off check or a script that has not been run yet say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A credit taken at t is usable again at t+4. With a bank queue of 2,
+       a hot group runs at 0.5 to 0.67 records a cycle and one bank at 0.4,
+       and the sizing rule could pick such a depth.
+     - serious
+     - Credit loop stated as four cycles. ``BANK_QUEUE_DEPTH`` accepted from
+       4 to 8 only, and the planned size corrected instead.
+     - ``hot`` (hot_rate), ``bank`` (bank_rate) at depth 4
+   * - DR-2
+     - A hot group resident with epoch 5 takes post-FLUSH records into the
+       epoch-5 entry, which then leaves with the wrong records or never.
+     - serious
+     - S2 merges only into a valid entry of equal key and the current epoch.
+       Otherwise the record installs and evicts the old entry with its own
+       epoch, counted toward that epoch's FLUSH_DONE.
+     - ``hot`` (FLUSH inside a hot stream), ``flush``
+   * - DR-3
+     - With full tables and emission queues, round robin grants the
+       response queue while closed-epoch entries still wait, so FLUSH_DONE
+       overtakes them.
+     - serious
+     - FLUSH_DONE enters arbitration only when every walk has ended and no
+       emission queue holds a closed-epoch entry.
+     - assertion in every run; ``flush`` with ``out_ready`` throttled
+   * - DR-4
+     - A hot stream keeps S3 writing every cycle, so a walker read never
+       finds the port free and the walk never ends, or the records stop for
+       the whole walk.
+     - serious
+     - S0 gives the walker at least one issue in every four cycles and holds
+       the queue head until the port is free. Walk bound 1,032 cycles.
+       Rate goals measured with no walk running.
+     - ``hot`` and ``flush`` (FLUSH_DONE time against the bound)
+   * - DR-5
+     - With a two-flop reset synchronizer ``in_ready`` stays high for two or
+       three edges after ``core_rst_n`` falls, and a beat is accepted while
+       the core reset is already asserted.
+     - serious
+     - ``in_ready`` cleared from the synchronizer stage ahead of the one
+       that resets the core. Beats taken in the latency window are
+       discarded, as the interface specification states.
+     - ``core_reset`` (assertion that no transfer completes in reset, and an
+       access in the first cycle after reset)
+   * - DR-6
+     - One-way reset requests on the crossing FIFO let the read side pop
+       words that the write side counts as dropped, miss a one-cycle pulse
+       and leave the pointers apart, so stale words are sent twice.
+     - serious
+     - Request and acknowledge handshake, request stretched until
+       acknowledged, drop count from the stopped pointers, both pointers
+       cleared, and neither side resumes until both have fallen.
+     - ``core_reset``, ``egress_reset``, ``reset_stages`` (full FIFO,
+       one-cycle pulses)
+   * - DR-7
+     - With ``out_ready`` low, back-to-back STATS or unknown opcodes overrun
+       the response queue.
+     - serious
+     - A credit counter for the response queue at ingress. FLUSH reserves
+       its FLUSH_DONE credit when accepted.
+     - ``config``
+   * - DR-8
+     - SRAM clock pins planned 40 ps early leave 40 ps for every other sink
+       under an 80 ps skew, and at FF the offset shrinks while the 55 ps
+       hold does not.
+     - serious
+     - No planned offset. SRAM clock pins balanced with the flip-flops, and
+       SRAM hold closed at FF with delay cells in the channels.
+     - insertion delay and skew script, and hold at FF in sign-off timing
+       (not run yet, since the tree is not built yet)
+   * - DR-9
+     - 8,000 um2 of cells leaves 0.058 um2 for each non-flop cell, so the
+       240 x 160 um outline sits at 53%.
+     - minor
+     - Cells estimated at 9,300 um2 and the outline computed from the
+       synthesized area.
+     - floorplan script and the floorplan check in CI
+   * - DR-10
+     - The IR-drop limit was rounded the loose way (15.8 mV for 15.75).
+     - minor
+     - 2.5% of 0.63 V, 15.75 mV, held as ``ir_drop_pct = 2.5``.
+     - sign-off ir check at SS (not run yet)
+   * - DR-11
+     - A valid bit behind a closed clock gate never sees the synchronous
+       reset and replays an operation after it.
+     - minor
+     - Every gate enable is ORed with its domain's reset inside
+       ``agg_clock_gate``.
+     - ``reset_stages``, and the four-state reset simulation (not written
+       yet)
+   * - DR-12
+     - A hot group holding four emission credits until S3 drops to 0.75
+       records a cycle when one earlier eviction waits in the queue.
+     - minor
+     - The unused emission credit is released at S2.
+     - ``hot`` (hot rate after an eviction held by ``out_ready`` low)
+   * - DR-13
+     - A core reset alone with a beat offered and ``out_ready`` low. The
+       egress side acknowledges the FIFO clear and drops ``out_valid``
+       without a transfer, on a port whose domain is not in reset.
+     - serious
+     - On a core reset the output stage stops taking words from the FIFO
+       but keeps the words it holds, with ``out_valid`` high and
+       ``out_data`` stable until they are taken. Only an egress reset
+       clears it.
+     - ``core_reset`` (beat held at egress across a core reset)
+   * - DR-14
+     - FLUSH A's walk ends while its last groups wait behind ``out_ready``
+       low. FLUSH B is accepted, advances the epoch and starts new walks, so
+       FLUSH_DONE A follows and counts epoch-6 groups.
+     - serious
+     - A second FLUSH waits at ingress until the first FLUSH_DONE has left
+       the response queue toward the crossing FIFO.
+     - ``flush`` (second FLUSH while the first FLUSH_DONE is held)
