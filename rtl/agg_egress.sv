@@ -148,6 +148,7 @@ module agg_egress (
   assign closed_epoch = resp_head_word[239:224];
 
   // emission queues
+  logic [15:0]       closed_epoch_seen;
   logic [3:0]        emit_head_valid;
   logic [3:0][239:0] emit_head_group;
   logic [3:0]        emit_head_flush;
@@ -200,7 +201,6 @@ module agg_egress (
   // queues, and both flags drop after every response pop so that they never
   // apply to a new head
   logic        head_flush_done_seen;
-  logic [15:0] closed_epoch_seen;
   logic        flush_done_ready;
 
   always_ff @(posedge core_clk) begin

@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -e -o pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+export NUM_THREADS := 8
+export FLOW_DIR := build/flow
+export PLATFORM_DIR := build/platform/asap7_7lm
+ORFS_DIR := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/agg_combiner/base
+STAMPS := $(FLOW_DIR)/stamps
+RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/,config.mk setRC.tcl rcx_patterns.rules \
+  lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp)
+
+# the platform's config.mk sets DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# each stage runs when the hash of its inputs differs from its stamp. A
+# stage's hash includes the hash of the stage before it, so a change
+# anywhere upstream reruns everything after it.
+hash = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
+platform_hash := $(call hash,scripts/make_platform.py $(KIT_FILES),$(FLOW_HOME))
+synth_hash := $(call hash,$(RTL) design.json flow/config.mk constraints/func.sdc,$(platform_hash) $(DONT_USE_CELLS))
+floorplan_hash := $(call hash,flow/common.tcl flow/floorplan.tcl constraints/func.sdc,$(synth_hash))
+pdn_hash := $(call hash,flow/common.tcl flow/pdn.tcl,$(floorplan_hash))
+place_hash := $(call hash,flow/common.tcl flow/place.tcl scripts/draw_layout.py constraints/func.sdc,$(pdn_hash))
+
+.PHONY: FORCE
+FORCE:
+
+# stage name, its hash, its output
+define stage
+.PHONY: $(1)
+$(1): $(STAMPS)/$(1)
+ifneq ($(2),$(strip $(file <$(STAMPS)/$(1))))
+$(STAMPS)/$(1): FORCE
+else ifeq ($(wildcard $(3)),)
+$(STAMPS)/$(1): FORCE
+endif
+endef
+
+$(eval $(call stage,platform,$(platform_hash),$(PLATFORM_DIR)/config.mk))
+$(eval $(call stage,synth,$(synth_hash),$(FLOW_DIR)/1_synth.v))
+$(eval $(call stage,floorplan,$(floorplan_hash),$(FLOW_DIR)/2_floorplan.odb))
+$(eval $(call stage,pdn,$(pdn_hash),$(FLOW_DIR)/3_pdn.odb))
+$(eval $(call stage,place,$(place_hash),$(FLOW_DIR)/4_place.odb))
+
+$(STAMPS)/platform:
+	mkdir -p $(STAMPS)
+	rm -f $@
+	$(PYTHON) scripts/make_platform.py --out $(PLATFORM_DIR)
+	echo $(platform_hash) > $@
+
+$(STAMPS)/synth: | $(STAMPS)/platform
+	rm -f $@
+	mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ORFS_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" clean_synth synth \
+	  2>&1 | tee $(FLOW_DIR)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
+	cp $(ORFS_DIR)/reports/asap7/agg_combiner/base/synth_stat.txt $(FLOW_DIR)/reports/synth_stat.txt
+	echo $(synth_hash) > $@
+
+$(STAMPS)/floorplan: | $(STAMPS)/synth
+	rm -f $@
+	$(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+	echo $(floorplan_hash) > $@
+
+$(STAMPS)/pdn: | $(STAMPS)/floorplan
+	rm -f $@
+	$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_pdn.log
+	echo $(pdn_hash) > $@
+
+$(STAMPS)/place: | $(STAMPS)/pdn
+	rm -f $@
+	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_place.log
+	echo $(place_hash) > $@
+
+# floorplan and scan rules on the placed database
+.PHONY: check
+CHECK_DB ?= $(FLOW_DIR)/4_place.odb
+check: $(if $(filter command line,$(origin CHECK_DB)),,place)
+	CHECK_DB=$(CHECK_DB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# constraints and taps by sign-off, before routing
+.PHONY: early
+early: place
+	signoff run signoff/agg_combiner.toml -j $(NUM_THREADS) --early $(FLOW_DIR)/4_place.odb
+
+# the team's own checks beside sign-off
+include flow/checks.mk
+
+# reference model
+.PHONY: model-check cases
+model-check:
+	$(PYTHON) model/agg_model.py --check
+
+cases:
+	$(PYTHON) model/agg_model.py --write tests/cases
+
+# testbench, coverage, mutants and the review faults, by sign-off
+.PHONY: function
+function:
+	signoff run signoff/agg_combiner.toml -j 6 --only lock,design,bench,coverage,mutants,faults \
+	  --out build/signoff/function
+
+# what every landing runs: the function checks beside the flow through
+# placement, then the floorplan rules and sign-off's constraint and tap checks
+.PHONY: ci
+ci: model-check function place check early
