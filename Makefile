@@ -107,7 +107,7 @@ cases:
 
 # testbench, coverage, mutants and the review faults, by sign-off
 .PHONY: function
-function:
+function: platform
 	signoff run signoff/agg_combiner.toml -j 6 --only lock,design,bench,coverage,mutants,faults \
 	  --out build/signoff/function
 
