@@ -336,7 +336,15 @@ been merged or installed. Its counters then account exactly for the records
 before it. ERROR responses do not wait.
 
 A configuration beat is accepted only when the response queue has room for its
-response. Responses are never dropped while the core domain is out of reset.
+response. Responses are never dropped, except those that an egress reset finds
+in the crossing FIFO or the output stage, which are dropped like group beats.
+Every opcode other than 0x01 and 0x02, 0x00 included, gives ERROR.
+
+The records-accepted counter counts record beats as they leave ingress toward
+the banks. Configuration beats are not counted. A STATS or ERROR response
+carries the epoch that was current when its beat left ingress. The FLUSH_DONE
+count is read when FLUSH_DONE leaves the response queue, so it includes groups
+that a later egress reset drops from the crossing FIFO.
 
 Ordering
 ========

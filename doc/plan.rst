@@ -140,16 +140,29 @@ Each bank has one single-port table of 256 slots, made of two
 
 The read is sampled at the end of S0 and the write at the end of S3, so the
 read-to-write window is four cycles. A read cannot take place in a cycle in
-which S3 writes, since the write has priority. S1 to S3 never stall, so the
-distance between an operation and the operation it hit is fixed at S0. The
-entry that S2 needs is in S3 or in one of the last two written entries, which
-are held for forwarding. A hit therefore never stalls, and a hot group issues
-one operation a cycle and uses the port only for writes. A bank fed distinct
-groups alternates reads and writes and takes one record every two cycles.
-Four banks at half load give one record a cycle for uniformly hashed groups.
+which S3 writes, since the write has priority. S0 compares the slot with the
+operations in S1, S2 and S3. S1 to S3 never stall, so the distance between an
+operation and the operation it hit is fixed at S0. A write at the end of S3
+reaches the SRAM before any later read is sampled, so one written entry is
+held for forwarding, not two.
 
-The S3-to-S2 forwarding loop (forward select, 64-bit key compare, 64-bit add,
-select, register) is the critical path of the block.
+For a hit at distance two or three, and for a read, the entry is already
+present while the operation is in S1 (in S3, in the written-entry register or
+at the SRAM output). S1 captures it, compares the keys and decides between
+merge, install, eviction and flush. For a hit at distance one the key is
+compared with the record of the operation ahead, which is always a record,
+because the queue head is held for one cycle after every walker issue. S2
+therefore selects only between the S3 result and the captured entry. An
+install clears the adder's entry operand, and a walker operation carries a
+zero record, so no select follows the adder. A hit never stalls, and a hot
+group issues one operation a cycle and uses the port only for writes. A bank
+fed distinct groups alternates reads and writes and takes one record every
+two cycles. Four banks at half load give one record a cycle for uniformly
+hashed groups.
+
+The S3-to-S2 forwarding loop (entry select, 64-bit add, reset gate, register)
+is the bank's critical path. The key compare and the decision sit on the SRAM
+read path instead, which the typical-only SRAM view makes an estimate.
 
 Emission credits
 ----------------
@@ -170,9 +183,10 @@ On FLUSH, once ingress has drained every queue and pipeline, the epoch
 advances and every bank walks its table through its own pipeline, so walker
 operations obey the same forwarding rules as records. A walker operation
 emits a valid entry of an older epoch as FLUSH and writes the slot invalid.
-It writes nothing for any other entry. While a walk runs, S0 gives the walker
-at least one issue in every four cycles and holds the queue head until the
-port is free for the walker's read. A walk of 256 slots therefore ends within
+It writes nothing for any other entry. While a walk runs, S0 holds the queue
+head in the cycle after each walker issue and whenever the walker has waited
+three cycles, and records leave one emission credit for the walker. The
+walker therefore issues at least once in every four cycles. A walk of 256 slots therefore ends within
 4 x 256 + 8 = 1,032 cycles of the epoch advance, not counting cycles in which
 the bank waits for an emission credit.
 
@@ -191,7 +205,10 @@ entries, and a new epoch advance at that point would let the first
 FLUSH_DONE follow and count the second epoch's groups.
 
 STATS waits for the same barrier as FLUSH, so that its counters cover
-exactly the records before it. An unknown opcode gives an ERROR response at
+exactly the records before it. The barrier also counts a record that is
+still in the broadcast register, and it stays closed for four cycles after an
+epoch advance. A record that does not merge counts as an install, whether or
+not it evicts. An unknown opcode gives an ERROR response at
 once. Each configuration beat waits at ingress for a response-queue credit,
 and FLUSH takes the credit for its FLUSH_DONE when it is accepted, so the
 response queue can never overflow.
@@ -305,8 +322,9 @@ Every port register sits next to its pin, and ``in_ready`` and ``out_ready``
 touch only registers. The port budgets leave 482 ps inside the block from
 ``in_data`` to its register, 502 ps from a clock edge to ``in_ready``, 693 ps
 from ``out_ready`` and 653 ps from a clock edge to ``out_data``, before clock
-latency. The SRAM read path leaves 909 - 1.1 x 218 - 27.3 = 642 ps for
-the wire to the S1 register and its setup.
+latency. The SRAM read path leaves 909 - 1.1 x 218 - 27.3 = 642 ps after
+the macro's output, which carries the entry select and the key compare into
+the S1 decision registers.
 
 Placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty
 must be within 5% of the period before the RTL is frozen: core WNS at least
@@ -321,6 +339,13 @@ other cells of about 0.09 um2, near 9,300 um2. The eight macros of
 41,070 um2, which a 3:2 rectangle gives as about 248 x 166 um. The outline is
 computed from the synthesized area by the floorplan script and fixed at RTL
 freeze.
+
+The first synthesis (run synth-1) gave 68,558 instances with 19,605
+flip-flops and 10,180 um2 of cells at ``BANK_QUEUE_DEPTH`` 4, the smallest
+depth that the credit loop allows. The depth therefore stays at 4, and the
+planned size is corrected to the measured count of about 68,000 placed cells,
+within the ceiling of 96,000. The floorplan of that netlist is a core of
+253.584 x 169.020 um (42,861 um2) in a die of 257.904 x 173.340 um.
 
 The eight macros stand in one row across the middle of the core, as four
 bank tiles from west to east. In each tile the key and sum macro is mirrored
@@ -349,6 +374,19 @@ because the egress holds four times the cells of the ingress.
 ``core_clk`` enters at the middle of the north edge and ``egress_clk`` above
 the east zone. The reset and scan pins are on the north edge. Only M5 to M7
 cross the macros.
+
+Seven-layer platform
+====================
+
+``scripts/make_platform.py`` writes the platform under ``build/`` from the
+installed ASAP7 kit. It removes M8, M9, V7 and V8 from the technology LEF,
+the layer RC, the extraction rules, the routing tracks and the KLayout stream
+map and layer properties. V9 and the pad layer go with them, together with
+the vias and via rules that use any removed layer, because V9 would otherwise
+stand directly on M7. Routing is limited to M2 to M7. Nothing else differs
+from the kit, so the kit's DRC and LVS decks apply as they stand. Sign-off
+extracts with the platform's seven-layer rules, which read 5.3% more
+capacitance than the kit's ten-layer rules on the same database.
 
 Power grid
 ==========

@@ -22,8 +22,8 @@ the full sign-off run are not done yet. Open items stand in `signoff/pending`.
 ## Targets and measured results
 
 Figures from the placement run `place-3` (`runs/2026-12-20-placement.rst`) at
-commit `FLOWCOMMIT`, and the testbench run of `signoff run --only design,bench`
-at the same commit. Placement timing uses estimated wire parasitics and ideal
+commit `3fd2db1`, repeated exactly by a clean `make ci` of the same tree, and the
+testbench run of `signoff run --only design,bench` at the same commit. Placement timing uses estimated wire parasitics and ideal
 clocks, with scan flip-flops, clock gates, 5% OCV (10% on the SRAMs) and the
 specification's uncertainty. Every figure that includes an SRAM path rests on
 the macro's typical-only Liberty and is an estimate.
@@ -57,7 +57,7 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants by sign-off, the flow to the placed database, the floorplan rules and sign-off's early constraint check |
+| `make ci` | the test command: the model's self-check, lock, design, testbench, coverage, mutants and the review faults by sign-off, the flow to the placed database, the floorplan rules and sign-off's early constraint check (about 40 minutes on eight threads) |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `place` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make check` | floorplan and scan rules on the placed database |
