@@ -51,8 +51,6 @@ here is an estimate.
      - 67,726
      - 11,531.9 um2
 
-Records:
-
-- ``2026-12-20-trial-synthesis.rst``: first synthesis and the choice of
-  ``BANK_QUEUE_DEPTH``.
-- ``2026-12-20-placement.rst``: placement on the designed floorplan.
+The records "Trial synthesis and the bank queue depth", "Placement on the
+designed floorplan" and "Testbench, coverage and mutants" describe the runs
+that decided something.

@@ -708,6 +708,20 @@ module agg_combiner_tb;
     in_valid = 1'b0;
   endtask
 
+  task automatic send_within(input logic [255:0] beat, input int limit, input string what);
+    int waited;
+    in_data = beat;
+    in_valid = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s not taken within %0d core cycles", what, limit));
+    end while (!in_took);
+    in_valid = 1'b0;
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge core_clk);
   endtask
@@ -1011,6 +1025,57 @@ module agg_combiner_tb;
     episode_open = 1'b0;
   endtask
 
+  // reset ports bypass the synchronizers in test mode, with scan_en held low
+  task automatic test_mode_resets();
+    out_mode = OUT_LOW;
+    repeat (3) send_config(OP_STATS);
+    idle(100);
+    if (out_valid !== 1'b1 || in_ready !== 1'b1)
+      fail("no response waiting at egress ahead of the test-mode resets");
+
+    // egress reset
+    @(negedge egress_clk);
+    test_mode = 1'b1;
+    repeat (6) @(negedge egress_clk);
+    if (out_valid !== 1'b1)
+      fail("out_valid fell when test_mode rose with egress_rst_n high");
+    if (in_ready !== 1'b1)
+      fail("in_ready fell when test_mode rose with core_rst_n high");
+    egress_rst_n = 1'b0;
+    @(negedge egress_clk);
+    if (out_valid !== 1'b0)
+      fail("out_valid still high one egress edge after egress_rst_n fell in test mode");
+    repeat (3) @(negedge egress_clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge egress_clk);
+    egress_rst_n = 1'b1;
+    out_mode = OUT_HIGH;
+    close_egress_episode(0);
+
+    // core reset
+    flush_and_stats();
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    idle(6);
+    if (in_ready !== 1'b1)
+      fail("in_ready fell when test_mode rose with core_rst_n high");
+    core_rst_n = 1'b0;
+    idle(1);
+    if (in_ready !== 1'b0)
+      fail("in_ready still high one core edge after core_rst_n fell in test mode");
+    idle(3);
+    test_mode = 1'b0;
+    idle(4);
+    core_rst_n = 1'b1;
+    idle(3 + BANK_CLEAR);
+    while (in_ready !== 1'b1)
+      idle(1);
+    pool.delete();
+    fill_pool(40, 1, 4'b1111);
+    traffic(200, 0, 0, 0);
+    flush_and_stats();
+  endtask
+
   // a full table, then egress stopped under a FLUSH, responses and one-bank records
   task automatic fill_table();
     pool.delete();
@@ -1181,6 +1246,22 @@ module agg_combiner_tb;
     barrier();
     send_config(OP_STATS);
     barrier();
+
+    // ERROR while a walk waits for egress
+    // the walk of a full table stalls on emission credits with out_ready low, so
+    // the barrier stays closed and only an ERROR that skips it lets the records pass
+    fill_table();
+    send_config(OP_FLUSH);
+    idle(200);
+    send_within(config_beat(unknown_opcode()), 8, "ERROR beat behind a stalled walk");
+    for (int record = 0; record < 3; record++)
+      send_within(random_record(pool_key()), 8, "record after an ERROR behind a stalled walk");
+    idle(100);
+    if (out_ready !== 1'b0 || outstanding == 0)
+      fail("the walk was not held by egress during the ERROR check");
+    out_mode = OUT_HIGH;
+    barrier();
+    flush_and_stats();
   endtask
 
   task automatic test_core_reset();
@@ -1345,6 +1426,8 @@ module agg_combiner_tb;
     send_config(OP_STATS);
     drain();
     flush_and_stats();
+
+    test_mode_resets();
   endtask
 
   task automatic test_random();

@@ -21,7 +21,8 @@ the full sign-off run are not done yet. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
-Figures from the placement run `place-3` (`runs/2026-12-20-placement.rst`) at
+Figures from the placement run `place-3` (run record "Placement on the designed
+floorplan") at
 commit `3fd2db1`, repeated exactly by a clean `make ci` of the same tree, and the
 testbench run of `signoff run --only design,bench` at the same commit. Placement timing uses estimated wire parasitics and ideal
 clocks, with scan flip-flops, clock gates, 5% OCV (10% on the SRAMs) and the
