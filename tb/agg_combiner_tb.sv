@@ -1068,8 +1068,11 @@ module agg_combiner_tb;
     idle(4);
     core_rst_n = 1'b1;
     idle(3 + BANK_CLEAR);
-    while (in_ready !== 1'b1)
+    for (int waited = 0; in_ready !== 1'b1; waited++) begin
+      if (waited > 4 * BANK_CLEAR)
+        fail("in_ready did not rise after the test-mode core reset");
       idle(1);
+    end
     pool.delete();
     fill_pool(40, 1, 4'b1111);
     traffic(200, 0, 0, 0);
