@@ -35,6 +35,7 @@ place_hash := $(call hash,flow/common.tcl flow/place.tcl scripts/draw_layout.py 
 cts_hash := $(call hash,flow/common.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
 grt_hash := $(call hash,flow/common.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
 route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
+eco_hash := $(call hash,flow/common.tcl flow/eco.tcl constraints/func.sdc,$(route_hash))
 
 .PHONY: FORCE
 FORCE:
@@ -59,6 +60,7 @@ $(eval $(call stage,place,$(place_hash),$(FLOW_DIR)/4_place.odb))
 $(eval $(call stage,cts,$(cts_hash),$(FLOW_DIR)/5_cts.odb))
 $(eval $(call stage,grt,$(grt_hash),$(FLOW_DIR)/6_grt.odb))
 $(eval $(call stage,route,$(route_hash),$(FLOW_DIR)/6_route.odb))
+$(eval $(call stage,eco,$(eco_hash),$(FLOW_DIR)/6_eco.odb))
 
 $(STAMPS)/platform:
 	mkdir -p $(STAMPS)
@@ -111,6 +113,11 @@ $(STAMPS)/route: | $(STAMPS)/grt
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
+$(STAMPS)/eco: | $(STAMPS)/route
+	rm -f $@
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+	echo $(eco_hash) > $@
+
 # fill, gds and the hand-off views
 include flow/finish.mk
 
@@ -142,19 +149,26 @@ function: platform
 	signoff run signoff/agg_combiner.toml -j 6 --only lock,design,bench,coverage,mutants,faults \
 	  --out build/signoff/function
 
-# the whole sign-off on the final database and gds, then the team's own
-# checks beside it. Every step runs, and the target fails if any failed.
+# the whole sign-off on the final database and gds, with the team's own
+# checks beside it. Both run, and the target fails if either failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv,
+# which is then committed. SIGNOFF_JOBS sets sign-off's parallel jobs.
 SIGNOFF_OUT := build/signoff/agg_combiner
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_THREADS)
 OWN_CHECKS := check-scan check-reset-x check-clock-tree check-vt check-gds-layers check-final-floorplan
-.PHONY: signoff own-checks check-final-floorplan
+.PHONY: signoff signoff-run own-checks own-checks-logged check-final-floorplan
 signoff: finish gds views
 	mkdir -p build/checks
-	status=0; \
-	signoff run signoff/agg_combiner.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee build/checks/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-logged
+
+signoff-run:
+	signoff run signoff/agg_combiner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/checks/signoff.log
+
+own-checks-logged:
 	$(MAKE) --no-print-directory -k own-checks CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	  CHECK_SPEF="SS $(VIEWS_DIR)/agg_combiner_SS.spef TT $(VIEWS_DIR)/agg_combiner_TT.spef FF $(VIEWS_DIR)/agg_combiner_FF.spef" \
-	  2>&1 | tee build/checks/own.log || status=1; \
-	exit $$status
+	  2>&1 | tee build/checks/own.log
 
 own-checks: $(OWN_CHECKS)
 

@@ -2,7 +2,7 @@
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
-finish_hash := $(call hash,flow/common.tcl flow/finish.tcl constraints/func.sdc,$(route_hash))
+finish_hash := $(call hash,flow/common.tcl flow/finish.tcl constraints/func.sdc,$(eco_hash))
 gds_hash := $(call hash,scripts/stream_gds.py scripts/check_gds_layers.py,$(finish_hash))
 views_hash := $(call hash,flow/common.tcl flow/views.tcl,$(finish_hash))
 liberty_hash := $(call hash,constraints/func.sdc,$(views_hash))
@@ -15,7 +15,7 @@ $(eval $(call stage,netlist,$(finish_hash),$(VIEWS_DIR)/agg_combiner.v))
 $(eval $(call stage,sdc,$(finish_hash),$(VIEWS_DIR)/agg_combiner.sdc))
 $(foreach corner,SS TT FF,$(eval $(call stage,liberty_$(corner),$(liberty_hash),$(VIEWS_DIR)/agg_combiner_$(corner).lib)))
 
-$(STAMPS)/finish: | $(STAMPS)/route
+$(STAMPS)/finish: | $(STAMPS)/eco
 	rm -f $@
 	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/8_finish.log
 	echo $(finish_hash) > $@

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $flow_dir/6_route.odb
+read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
 
 # filler in every flavour. The placer fills each gap with the flavour of
@@ -48,13 +48,20 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from instances: $renamed"
 
-# layers of the clock trunk, which carries the double-width rule
+# layers of the clock nets under the trunk rule
 set trunk {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia]} continue
-    dict incr trunk [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      dict incr trunk [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+    }
   }
 }
 dict for {layer length} $trunk {

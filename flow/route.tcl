@@ -40,9 +40,14 @@ if {$violations > 0} {
 # judge. It stays so that a kit with rules is not passed unchecked.
 check_antennas -report_file $reports/7_route_antenna.txt
 
-# timing on extracted parasitics
+# timing on extracted parasitics, read into each corner. Left in the
+# session after extraction, they read core setup 134 ps better and hold
+# 28 ps worse than read from the file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_route.spef
+read_spef -corner slow $flow_dir/6_route.spef
+read_spef -corner fast $flow_dir/6_route.spef
 report_stage_summary 7_route
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_route_setup.txt

@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $flow_dir/6_route.odb
+set block [ord::get_db_block]
+
+read_timing {slow SS fast FF}
+set clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform_dir/setRC.tcl
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*} {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7*]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# parasitics of the routed wires, read into each corner
+define_process_corner -ext_model_index 0 X
+proc read_routed_parasitics {file} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $file
+  read_spef -corner slow $file
+  read_spef -corner fast $file
+  est::set_parasitics_src detailed_routing
+}
+
+proc worst_slack_ps {side corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc route_violations {report} {
+  if {![file exists $report]} { return 0 }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+set reports $flow_dir/reports
+read_routed_parasitics $flow_dir/6_route.spef
+report_stage_summary 6_eco_0
+
+# repair rounds on the routed database. The cells that are added or resized
+# are legalized among the others, which stay where they are. The router
+# does not take over the wires of an earlier session: started on them, it
+# laid every net again over the old wires (2.4 million violations). So
+# every wire goes, and the nets are routed again along their guides, which
+# change only where the repair changed a net. A round costs a whole
+# reroute, so one is spent only on a miss, and the repair aims 5 ps above
+# it for the difference to sign-off's extraction. Without a miss the
+# database passes through unchanged.
+set hold_margin 5
+set rounds 0
+while {$rounds < 3} {
+  set setup_worst [worst_slack_ps max slow]
+  set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
+  set slew_misses [sta::max_slew_violation_count]
+  puts [format "eco round %d: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+    $rounds $setup_worst $hold_worst $slew_misses]
+  if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} break
+  incr rounds
+
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -repair_tns 100 -max_utilization 75
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco round $rounds: [llength $changed] cells added or resized"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  set drc_report $reports/6_eco_${rounds}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
+  set violations [route_violations $drc_report]
+  puts "eco round $rounds: $violations routing violations"
+  if {$violations > 0} {
+    write_stage 6_eco_failed
+    flow_error "routing after eco round $rounds ends with $violations violations (see $drc_report)"
+  }
+  if {![design_is_routed]} {
+    flow_error "nets are left unrouted after eco round $rounds"
+  }
+
+  # the database is written ahead of extraction, which drops the router's
+  # patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire ends
+  # and broke V1 enclosure at 17,170 places.
+  write_stage 6_eco
+  read_routed_parasitics $flow_dir/6_eco.spef
+  report_stage_summary 6_eco_$rounds
+}
+
+check_placement -verbose
+report_stage_summary 6_eco
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.txt
+if {[worst_slack_ps max slow] < 0 || [worst_slack_ps min slow] < 0 || [worst_slack_ps min fast] < 0} {
+  puts "eco: timing is still missed after $rounds rounds (see $reports/6_eco.txt)"
+}
+
+# without a round the routed database passes through as it was read
+if {$rounds == 0} {
+  file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+  puts "copied $flow_dir/6_route.odb to $flow_dir/6_eco.odb"
+}
