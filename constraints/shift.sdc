@@ -54,14 +54,23 @@ set egress_outputs [get_ports {out_data[*] out_valid}]
 set_output_delay {*}$egress_outside -max 3000 $egress_outputs
 set_output_delay {*}$egress_outside -min 0 $egress_outputs
 
-# scan and test ports, against both clocks because chains and clock gates
-# lie in both domains
+# scan and test ports. The tester drives and samples them on its one
+# clock, so they count from the core tree alone. Counted from both trees,
+# each scan input would also be held against the egress tree's earlier
+# arrival.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -max 3000 $test_inputs
-set_input_delay {*}$core_outside -min 0 -add_delay $test_inputs
-set_input_delay {*}$egress_outside -max 3000 -add_delay $test_inputs
-set_input_delay {*}$egress_outside -min 0 -add_delay $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$egress_outside -max 3000 -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$egress_outside -min 0 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# the reset ports are asynchronous, as in functional mode. Each reset
+# synchronizer takes its port within a tester period, and the port has no
+# hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n egress_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n egress_rst_n}]
+
+# the first stage of every synchronizer samples a signal of the other
+# domain, and captures its scan input while scan_en is high. Its data
+# input has no hold check between the two trees, as in functional mode.
+set_false_path -hold -to [get_pins -hierarchical */u_*_sync/stage1*/D]

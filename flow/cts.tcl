@@ -228,6 +228,239 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "skew: $inserted delay buffers"
 
+# scan chains in clock tree order. A shift path between two leaves fails
+# hold at the fast corner even at zero skew, because the derates act on
+# the clock path that the two flops do not share. Each single-clock part
+# of a chain is regrouped by leaf, the leaves follow the tree so that
+# neighbours share most of their clock path, and among the branches of a
+# node the later-clocked one goes first. Leaves in order of arrival alone
+# left three times as many shift paths under the hold margin, on a quarter
+# more wire.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_wire {members} {
+  set wire 0
+  set previous ""
+  foreach member $members {
+    set here [centre $member]
+    if {$previous ne ""} {
+      incr wire [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+    }
+    set previous $here
+  }
+  return [expr {$wire / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_path {net} {
+  set path [list $net]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return $path }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+    set path [linsert $path 0 $net]
+  }
+  flow_error "no clock port above [[lindex $path end] getName]"
+}
+
+proc tree_order {leaves depth} {
+  global clock_paths leaf_arrival
+  if {[llength $leaves] == 1} { return $leaves }
+  set branches {}
+  foreach leaf $leaves {
+    set path [dict get $clock_paths $leaf]
+    dict lappend branches [lindex $path [expr {min($depth, [llength $path] - 1)}]] $leaf
+  }
+  set ranked {}
+  dict for {branch members} $branches {
+    lappend ranked [list [tcl::mathfunc::max {*}[lmap leaf $members { dict get $leaf_arrival $leaf }]] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lappend order {*}[tree_order [lindex $entry 1] [expr {$depth + 1}]]
+  }
+  return $order
+}
+
+proc nearest_walk {insts place} {
+  set order {}
+  while {[llength $insts]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $insts {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    lappend order $inst
+    set insts [lreplace $insts $best $best]
+    set place [centre $inst]
+  }
+  return $order
+}
+
+# early arrival at the fast corner, the lowest of all corners
+set clock_arrival {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} { dict set clock_arrival [$iterm getInst] [get_property $pin arrival_min_rise] }
+}
+
+# chains from scan_out back to scan_in, split at the lockup latch. Each
+# part keeps the net ahead of it and the pin that its last flop drives.
+set scan_chains {}
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$port getName] -> index]} continue
+  set net [$port getNet]
+  set members {}
+  set parts {}
+  set flops {}
+  set sink ""
+  set buffered 0
+  for {set step 0} {1} {incr step} {
+    if {$net eq "NULL" || $step > 100000} { flow_error "scan chain $index is open" }
+    set inputs [lmap term [$net getBTerms] { expr {[$term getIoType] eq "INPUT" ? [$term getName] : [continue]} }]
+    if {[llength $inputs]} {
+      if {$inputs ne [list scan_in\[$index\]]} { flow_error "scan chain $index starts at $inputs" }
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { flow_error "scan chain $index has the undriven net [$net getName]" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob -- $master {
+      SDFH* {
+        if {[[$driver getMTerm] getName] ne "QN"} { flow_error "scan chain $index leaves [$inst getName] on a pin other than QN" }
+        if {$buffered} { flow_error "scan chain $index has a buffer between [$inst getName] and the next flop" }
+        if {![llength $flops]} { set tail $sink }
+        set flops [linsert $flops 0 $inst]
+        set members [linsert $members 0 $inst]
+        set sink [$inst findITerm SI]
+        set head [$sink getNet]
+      }
+      DLL* {
+        if {![llength $flops]} { flow_error "scan chain $index has no flop behind [$inst getName]" }
+        lappend parts [list $flops $head $tail]
+        set flops {}
+        set buffered 0
+        set members [linsert $members 0 $inst]
+        set sink [$inst findITerm D]
+      }
+      BUF* - HB* {
+        set buffered [llength $flops]
+        set sink [$inst findITerm A]
+      }
+      default { flow_error "scan chain $index passes through [$inst getName] ($master)" }
+    }
+    set net [$sink getNet]
+  }
+  if {![llength $flops]} { flow_error "scan chain $index has no flop behind scan_in" }
+  lappend parts [list $flops $head $tail]
+  dict set scan_chains $index [list $members [lreverse $parts]]
+}
+
+# the first walk starts at the driver of the net ahead of the part, each
+# later one at the end of the walk before
+set clock_paths {}
+set total_before 0.0
+set total_after 0.0
+puts [format "%-6s %6s %7s %12s %12s" chain flops leaves "wire before" "wire after"]
+dict for {index chain} [lsort -integer -stride 2 -index 0 $scan_chains] {
+  lassign $chain members parts
+  set latches [lmap member $members { expr {[string match DLL* [[$member getMaster] getName]] ? $member : [continue]} }]
+  set before [scan_wire $members]
+  set reordered {}
+  set flop_count 0
+  set leaf_count 0
+  foreach part $parts latch [concat $latches [list ""]] {
+    lassign $part flops head tail
+    set leaf_flops {}
+    set leaf_arrival {}
+    foreach flop $flops {
+      set leaf [[$flop findITerm CLK] getNet]
+      set arrival [dict get $clock_arrival $flop]
+      dict lappend leaf_flops $leaf $flop
+      if {![dict exists $leaf_arrival $leaf] || $arrival > [dict get $leaf_arrival $leaf]} {
+        dict set leaf_arrival $leaf $arrival
+      }
+      if {![dict exists $clock_paths $leaf]} { dict set clock_paths $leaf [clock_path $leaf] }
+    }
+    incr flop_count [llength $flops]
+    incr leaf_count [dict size $leaf_flops]
+
+    set driver [$head getFirstOutput]
+    if {$driver ne "NULL"} {
+      set place [centre [$driver getInst]]
+    } else {
+      set box [[lindex [$head getBTerms] 0] getBBox]
+      set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    # scan_in is timed against the mean clock arrival, so a late first
+    # flop fails hold on the port path. A hold buffer there (about 200 ps
+    # at the slow corner) does not fit the port's setup budget, so the
+    # earliest leaf takes the port and the hop from it into the tree order
+    # is repaired inside the chain.
+    set leaves [tree_order [dict keys $leaf_flops] 0]
+    if {$part eq [lindex $parts 0]} {
+      set earliest [lindex [lsort -real -stride 2 -index 1 $leaf_arrival] 0]
+      set leaves [concat [list $earliest] [lsearch -all -inline -exact -not $leaves $earliest]]
+    }
+    set order {}
+    foreach leaf $leaves {
+      set walk [nearest_walk [dict get $leaf_flops $leaf] $place]
+      lappend order {*}$walk
+      set place [centre [lindex $walk end]]
+    }
+
+    # no chain ends on the first stage of a synchronizer
+    if {$latch eq ""} {
+      set last [expr {[llength $order] - 1}]
+      while {$last > 0 && [string match *_sync/stage1* [[lindex $order $last] getName]]} {
+        incr last -1
+      }
+      set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+
+    set net $head
+    foreach flop $order {
+      set pin [$flop findITerm SI]
+      $pin disconnect
+      $pin connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+    lappend reordered {*}$order {*}$latch
+  }
+
+  # the scan_out buffer goes beside the new last flop
+  set buffer [$tail getInst]
+  set output [$buffer getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] eq [[$block findBTerm scan_out\[$index\]] getNet]} {
+    $buffer setLocation {*}[[lindex $reordered end] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  set after [scan_wire $reordered]
+  puts [format "%-6d %6d %7d %9.0f um %9.0f um" $index $flop_count $leaf_count $before $after]
+  set total_before [expr {$total_before + $before}]
+  set total_after [expr {$total_after + $after}]
+}
+puts [format "scan wire: %.0f um before the reorder, %.0f um after" $total_before $total_after]
+
 # port budgets from the built tree
 set clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -58,6 +58,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a buffer at every data port, so that no port meets logic. The scan
+# inputs are still open here and get theirs when the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # zones, found from the macro row: ingress west of it, egress east of it
 # with the emission queues in the south strip, bank queues and the
 # broadcast bus in the north strip, each bank pipeline in its tile's

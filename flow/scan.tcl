@@ -219,13 +219,19 @@ dict for {index members} $chains {
 }
 
 # stitching. Each SDFH has only QN, so the functional net on QN also
-# feeds the next SI and every stage inverts.
+# feeds the next SI and every stage inverts. A buffer at each scan port
+# keeps the ports off the flops.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set egress_clock [[$block findBTerm egress_clk] getNet]
 set stitched 0
 dict for {index members} $chains {
-  set net [dict get $port_nets in $index]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set net [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm A] connect [dict get $port_nets in $index]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[dict get $port_places in $index]
+  $buffer setPlacementStatus PLACED
   set previous ""
   foreach member $members {
     if {$member eq "lockup"} {
