@@ -319,7 +319,9 @@ Timing budgets
        sink, SRAM clock pins included
 
 Every port register sits next to its pin, and ``in_ready`` and ``out_ready``
-touch only registers. The port budgets leave 482 ps inside the block from
+touch only registers. Each data port meets a buffer (BUFx4) before any other
+cell, inserted ahead of global placement, and each scan port a BUFx2 placed
+when the chains are stitched. The port budgets leave 482 ps inside the block from
 ``in_data`` to its register, 502 ps from a clock edge to ``in_ready``, 693 ps
 from ``out_ready`` and 653 ps from a clock edge to ``out_data``, before clock
 latency. The SRAM read path leaves 909 - 1.1 x 218 - 27.3 = 642 ps after
@@ -421,6 +423,31 @@ the macros' own pins. M5 straps cross each macro's M4 supply pins. The chip
 feeds the M7 straps at the points of a 40 um array for each supply net, with
 the VDD and VSS arrays offset by 20 um.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Share of the tracks
+   * - M5
+     - 0.216 um
+     - 4.32 um
+     - 17.7%
+   * - M6
+     - 0.544 um
+     - 8 um
+     - 17.5%
+   * - M7
+     - 0.544 um (the widest in the kit's table)
+     - 8 um
+     - 17.5%
+
+M6 takes the M7 pitch and is placed so that every feed point sits on an M6
+and an M7 strap of its own net. A point on an M7 strap alone sends its whole
+current along that one strap before it meets M6, and most of the drop of the
+second pass (3.2% and 3.4%) lay in M7 and M6 beside the feed points.
+
 Static IR drop is judged at SS with 3 mW added for each SRAM, against 2.5% of
 the 0.63 V supply (15.75 mV) a rail. This limit is the block's share. The
 chip's own grid drop adds to it.
@@ -474,7 +501,20 @@ compact region. One chain takes all egress flip-flops first, then a lockup
 latch (DLLx1, transparent while ``egress_clk`` is low), then the core piece
 nearest them. The latch holds the last egress bit for half a cycle, so it
 adds no shift cycle. Chains are matched to the ``scan_in`` and ``scan_out``
-pins along the north edge. No chain ends on a synchronizer's first stage.
+pins along the north edge, each through a buffer of its own. No chain ends on
+a synchronizer's first stage.
+
+Once the clock tree is built, each single-clock part of a chain keeps its
+flip-flops but is put in clock tree order. Its flip-flops are grouped by
+leaf, the leaves follow the tree from the root, and of two branches the one
+clocked later goes first, so that a shift path runs from a later clock to an
+earlier one. A shift path between two leaves misses hold at FF even without
+skew, because the derates act on the part of the clock path that the two
+flip-flops do not share. In location order, 12,475 of 14,966 such hops were
+under the hold margin and took a delay cell each. The part that starts at
+``scan_in`` begins at its earliest leaf instead, because the port is timed
+against the mean arrival and a delay cell on it does not fit the port's
+setup budget.
 
 .. list-table::
    :header-rows: 1
@@ -502,6 +542,19 @@ end without violations. The kit's LEF holds no antenna rules, so the antenna
 check has nothing to judge. Filler cells of the neighbouring flavour fill
 every gap after routing. No decap is added after routing, because its metal
 can break spacing to the wires.
+
+Timing is judged once more on the routed database, with the parasitics
+extracted from its wires and read into the slow and the fast corner. The
+global-routing estimate reads the clock wires slower than they are, so the
+SRAM input hold that was met there can be missed by about 20 ps after
+routing. The eco stage repairs slew, setup and hold on the extracted
+parasitics, legalizes the new cells among the fixed ones and routes every net
+again along its guides. The router does not take over the wires of an earlier
+session, so rerouting only the changed nets is not possible there. A round
+is spent only on a miss (negative slack at the slow or the fast corner, or a
+slew over its limit), and its hold repair aims 5 ps above the miss, for the
+difference to sign-off's extraction. Without a miss the stage passes the
+database through unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -15,6 +15,13 @@ set m7_pitch 8.0
 set m7_width 0.544
 set m7_first [expr {4.0 - $m7_width / 2}]
 
+# m6 pairs take the same pitch, with a vdd strap on every vdd feed row, so
+# that each feed point sits on an m6/m7 crossing of its own net. A point
+# fed on the m7 strap alone must first carry its current along that strap,
+# which gave most of the static drop.
+set m6_width 0.544
+set m6_first [expr {fmod($feed_offset / 2, $m7_pitch)}]
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
@@ -23,8 +30,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.952 -pitch 6.48 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 1.944 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m7_pitch / 2 - $m6_width}] \
+  -pitch $m7_pitch -offset $m6_first -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_first
 
@@ -56,15 +64,15 @@ foreach layer {M4 M5 M6 M7} {
   }
 }
 
-# feed points, each on a strap of its own net
+# feed points, each on an m6 and an m7 strap of its own net
 set m7 [[ord::get_db_tech] findLayer M7]
-proc on_strap {net x y} {
-  global dbu m7
+proc on_strap {net layer x y} {
+  global dbu
   set point_x [expr {round($x * $dbu)}]
   set point_y [expr {round($y * $dbu)}]
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
       if {$point_x >= [$box xMin] && $point_x <= [$box xMax] && $point_y >= [$box yMin] && $point_y <= [$box yMax]} {
         return 1
       }
@@ -88,8 +96,10 @@ foreach net {VDD VSS} shift [list 0.0 $feed_offset] {
   while {$x < [$core xMax] / double($dbu)} {
     set y [expr {$core_y + $feed_offset / 2 + $shift}]
     while {$y < [$core yMax] / double($dbu)} {
-      if {![on_strap $net $x $y]} {
-        flow_error [format "feed point %.3f %.3f is on no %s strap" $x $y $net]
+      foreach layer {M6 M7} {
+        if {![on_strap $net $layer $x $y]} {
+          flow_error [format "feed point %.3f %.3f is on no %s strap of %s" $x $y $layer $net]
+        }
       }
       lappend rows [format {  ["M7", %.3f, %.3f],} $x $y]
       set y [expr {$y + $feed_pitch}]
