@@ -88,9 +88,9 @@ sign-off check or a script that has not been run yet say so.
      - serious
      - No planned offset. SRAM clock pins balanced with the flip-flops, and
        SRAM hold closed at FF with delay cells in the channels.
-     - insertion delay and skew script (passes on the clock-tree stage with
-       placement parasitics, run cts-1), and hold at FF in sign-off timing
-       (not run yet on a routed database)
+     - insertion delay and skew script (passes on extracted parasitics of
+       run eco-1), and hold at FF in sign-off timing (SRAM inputs missed by
+       19.1 ps on route-2, met on eco-1 in run signoff-2)
    * - DR-9
      - 8,000 um2 of cells leaves 0.058 um2 for each non-flop cell, so the
        240 x 160 um outline sits at 53%.
@@ -142,4 +142,6 @@ sign-off check or a script that has not been run yet say so.
        clear (run route-1).
      - serious
      - The trunk takes double spacing at the minimum width.
-     - Detailed routing of the next pass, and sign-off's routing check
+     - Detailed routing of the next pass (route-2, no violation left by the
+       router), and sign-off's routing check (passes on route-2 in run
+       signoff-1)

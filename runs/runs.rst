@@ -124,7 +124,63 @@ here is an estimate.
      - 83,749
      - 13,781.0 um2
 
+   * - route-2
+     - detailed routing of grt-2, 0 violations at iteration 6
+     - +8.5 ps
+     - +102.7 ps
+     - 0
+     - -19.1 ps core (25 endpoints, SRAM inputs), +8.6 ps egress
+     - 0
+     - 0
+     - 83,749
+     - 13,781.0 um2
+   * - eco-1
+     - repair on extracted parasitics, every net routed again
+     - +11.1 ps (signoff-2: +11.1 ps)
+     - +106.4 ps (signoff-2: +124.8 ps)
+     - 0
+     - +4.6 ps core, +8.9 ps egress at FF; signoff-2: -2.4 ps at SS (1 endpoint)
+     - 0
+     - 0 in routing; the GDS breaks V1.M2.EN.2 at 17,170 places (signoff-2)
+     - 83,845
+     - 13,790.8 um2
+   * - place-5
+     - placement with port buffers (scripts of 3fde72b, as are cts-3 and
+       grt-3)
+     - +40.1 ps
+     - +250.9 ps
+     - 0
+     - not repaired before the tree
+     - not routed
+     - not routed
+     - 66,985
+     - 11,515.4 um2
+   * - cts-3
+     - clock tree, scan chains in clock tree order
+     - -33.3 ps (30 endpoints, repaired at global routing)
+     - +218.2 ps
+     - -608.5 ps
+     - +2.4 ps core, +10.8 ps egress
+     - not routed
+     - not routed
+     - 73,110
+     - 12,497.7 um2
+   * - grt-3
+     - global routing
+     - +6.4 ps
+     - +200.2 ps
+     - 0
+     - +8.8 ps core, +11.7 ps egress
+     - 0
+     - not routed
+     - 73,383
+     - 12,527.1 um2
+
+From route-2 on, slack is read from the extraction of the routed wires, read
+into each corner.
+
 The records "Trial synthesis and the bank queue depth", "Placement on the
 designed floorplan", "Testbench, coverage and mutants", "Clock tree: from the
-stock tree to leaves" and "Routing of the first pass" describe the
-runs that decided something.
+stock tree to leaves", "Routing of the first pass", "Routing and the
+first whole sign-off" and "Scan chains in clock tree order" describe the runs
+that decided something.
