@@ -73,4 +73,7 @@ set_false_path -hold -from [get_ports {core_rst_n egress_rst_n}]
 # the first stage of every synchronizer samples a signal of the other
 # domain, and captures its scan input while scan_en is high. Its data
 # input has no hold check between the two trees, as in functional mode.
+# The scan shift simulation of every chain stands as the assertion: each
+# first stage lies on a chain, and one that took its data input in shift
+# would break that chain's pattern.
 set_false_path -hold -to [get_pins -hierarchical */u_*_sync/stage1*/D]

@@ -328,6 +328,39 @@ latency. The SRAM read path leaves 909 - 1.1 x 218 - 27.3 = 642 ps after
 the macro's output, which carries the entry select and the key compare into
 the S1 decision registers.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed here with its reason. The
+paths between the two clocks in ``shift`` are timed as synchronous, since
+both clock ports then carry the one tester clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Exception
+     - Reason
+   * - ``func``
+     - max delay 909 ps between ``core_clk`` and ``egress_clk``, no hold
+     - the clocks are asynchronous, and each crossing carries a Gray pointer
+       or a word that a synchronized pointer qualifies. The bound keeps a
+       pointer to one step in flight.
+   * - both
+     - max delay from ``core_rst_n`` and ``egress_rst_n``, no hold
+     - asynchronous reset ports, each taken by its domain's reset
+       synchronizer within one period (10 ns in ``shift``)
+   * - flow only
+     - max delay 10 ns from ``scan_en`` and ``test_mode``
+     - sign-off holds them by case analysis in each mode, and the flow
+       leaves them free so that shift paths get hold repair
+   * - ``shift``
+     - no hold check into the first stage of each synchronizer
+     - the stage captures its scan input while ``scan_en`` is high. The scan
+       shift simulation of every chain serves as the assertion, because each
+       first stage lies on a chain and would break its pattern by taking
+       its data input.
+
 Placed timing at SS with scan flip-flops, clock gates, OCV and uncertainty
 must be within 5% of the period before the RTL is frozen: core WNS at least
 -45 ps and egress WNS at least -62 ps.
