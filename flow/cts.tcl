@@ -90,6 +90,59 @@ foreach net [$block getNets] {
   }
 }
 
+# leaves whose far register lies over 35 um from the buffer are split in
+# two along their longer side. Port registers in a line along an edge made
+# leaves up to 100 um long, and the far pins of one saw 60.5 ps of clock
+# slew at TT after extraction.
+proc load_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] < 2} continue
+  lassign [$inst getLocation] x y
+  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  if {$far <= 35000} continue
+
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set clone_net [odb::dbNet_create $block [[$output getNet] getName]_split]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $inst setLocation {*}[load_centre [lrange $sorted 0 [expr {$half - 1}]]]
+  $clone setLocation {*}[load_centre [lrange $sorted $half end]]
+  $clone setPlacementStatus PLACED
+  incr split
+}
+puts "long clock leaves split: $split"
+
 # each sram gets a buffer of its own next to its clock pin, fed from the
 # net that feeds the nearest ungated core leaf buffer, so that it sees the
 # same number of stages as the registers. Its pin (25 fF) on a leaf net
@@ -160,15 +213,45 @@ proc gate_above {cell} {
 
 proc delay_pins {pins gap} {
   global delay_master delay_step inserted
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
-  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  for {set step 0} {$step < max(1, int($gap / $delay_step))} {incr step} {
-    insert_buffer -buffer_cell $delay_master -load_pins $pins -location $location \
-      -buffer_name skew_delay_$inserted -net_name skew_delay_net_$inserted
-    # the new buffer drives the pins now, and the next one goes ahead of it
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
-    set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-    incr inserted
+
+  # pins more than 20 um apart get a chain each. One small buffer that
+  # drove two registers 99 um apart gave 100 ps of clock slew at TT.
+  set groups {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= 20000} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list $x $y [list $x $y $pin]]
+    } else {
+      lset groups $found 2 [concat [lindex $groups $found 2] [list $x $y $pin]]
+    }
+  }
+
+  foreach group $groups {
+    set members {}
+    set sum_x 0
+    set sum_y 0
+    foreach {x y pin} [lindex $group 2] {
+      lappend members $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $members] / 1000.0}] [expr {$sum_y / [llength $members] / 1000.0}]]
+    for {set step 0} {$step < max(1, int($gap / $delay_step))} {incr step} {
+      insert_buffer -buffer_cell $delay_master -load_pins $members -location $location \
+        -buffer_name skew_delay_$inserted -net_name skew_delay_net_$inserted
+      # the new buffer drives the pins now, and the next one goes ahead of it
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $members 0]] -filter "direction == output"]
+      set members [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      incr inserted
+    }
   }
 }
 
