@@ -49,15 +49,18 @@ report_stage_summary 6_eco_0
 # repair rounds on the routed database. The cells that are added or resized
 # are legalized among the others, which stay where they are. The router
 # does not take over the wires of an earlier session: started on them, it
-# laid every net again over the old wires (2.4 million violations). So
-# every wire goes, and the nets are routed again along their guides, which
-# change only where the repair changed a net. A round costs a whole
-# reroute, so one is spent only on a miss, and the repair aims 5 ps above
-# it for the difference to sign-off's extraction. Without a miss the
-# database passes through unchanged.
-set hold_margin 5
+# laid every net again over the old wires (2.4 million violations), and
+# with only the changed nets' wires removed it still assigned tracks to
+# every net. So every wire goes, and the nets are routed again along their
+# guides, which change only where the repair changed a net. A round costs
+# a whole reroute (about an hour), so one is spent only on a miss, at most
+# two are run, and the repair aims above the miss for the difference to
+# sign-off's extraction. Without a miss the database passes through
+# unchanged.
+set hold_margin 8
+set setup_margin 3
 set rounds 0
-while {$rounds < 3} {
+while {$rounds < 2} {
   set setup_worst [worst_slack_ps max slow]
   set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
   set slew_misses [sta::max_slew_violation_count]
@@ -71,8 +74,12 @@ while {$rounds < 3} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -repair_tns 100 -max_utilization 75
+  # repair_design builds its trees from the global routes, which a new
+  # session lacks for some nets (RSZ-0074), so it runs only on a slew miss
+  if {$slew_misses > 0} {
+    repair_design -slew_margin 0 -cap_margin 0
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 
   set changed {}
