@@ -14,6 +14,11 @@ unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# the resizer builds its buffer trees from global routes, which a new
+# session lacks (RSZ-0074 in repair_timing), so the database is routed
+# globally again, as in the global routing stage
+global_route -congestion_iterations 100
+
 # parasitics of the routed wires, read into each corner
 define_process_corner -ext_model_index 0 X
 proc read_routed_parasitics {file} {
@@ -74,8 +79,6 @@ while {$rounds < 2} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
-  # repair_design builds its trees from the global routes, which a new
-  # session lacks for some nets (RSZ-0074), so it runs only on a slew miss
   if {$slew_misses > 0} {
     repair_design -slew_margin 0 -cap_margin 0
   }
