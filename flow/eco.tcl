@@ -14,11 +14,6 @@ unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7*]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# the resizer builds its buffer trees from global routes, which a new
-# session lacks (RSZ-0074 in repair_timing), so the database is routed
-# globally again, as in the global routing stage
-global_route -congestion_iterations 100
-
 # parasitics of the routed wires, read into each corner
 define_process_corner -ext_model_index 0 X
 proc read_routed_parasitics {file} {
@@ -56,12 +51,10 @@ report_stage_summary 6_eco_0
 # does not take over the wires of an earlier session: started on them, it
 # laid every net again over the old wires (2.4 million violations), and
 # with only the changed nets' wires removed it still assigned tracks to
-# every net. So every wire goes, and the nets are routed again along their
-# guides, which change only where the repair changed a net. A round costs
-# a whole reroute (about an hour), so one is spent only on a miss, at most
-# two are run, and the repair aims above the miss for the difference to
-# sign-off's extraction. Without a miss the database passes through
-# unchanged.
+# every net. So each round routes the whole design again, globally and in
+# detail (about an hour). A round is spent only on a miss, at most two are
+# run, and the repair aims above the miss for the difference to sign-off's
+# extraction. Without a miss the database passes through unchanged.
 set hold_margin 8
 set setup_margin 3
 set rounds 0
@@ -78,6 +71,15 @@ while {$rounds < 2} {
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # the resizer builds its buffer trees from global routes. On a routed
+  # database they reached only part of some nets (RSZ-0074 in
+  # repair_timing, also after a new global route), so the wires go first
+  # and the design is routed globally again
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -congestion_iterations 100
   global_route -start_incremental
   if {$slew_misses > 0} {
     repair_design -slew_margin 0 -cap_margin 0
@@ -102,10 +104,6 @@ while {$rounds < 2} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
   set drc_report $reports/6_eco_${rounds}_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
   set violations [route_violations $drc_report]
