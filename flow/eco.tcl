@@ -46,19 +46,20 @@ set reports $flow_dir/reports
 read_routed_parasitics $flow_dir/6_route.spef
 report_stage_summary 6_eco_0
 
-# repair rounds on the routed database. The cells that are added or resized
-# are legalized among the others, which stay where they are. The router
-# does not take over the wires of an earlier session: started on them, it
-# laid every net again over the old wires (2.4 million violations), and
-# with only the changed nets' wires removed it still assigned tracks to
-# every net. So each round routes the whole design again, globally and in
-# detail (about an hour). A round is spent only on a miss, at most two are
-# run, and the repair aims above the miss for the difference to sign-off's
-# extraction. Without a miss the database passes through unchanged.
+# one repair round on the routed database. The cells that are added or
+# resized are legalized among the others, which stay where they are. The
+# router does not take over the wires of an earlier session: started on
+# them, it laid every net again over the old wires (2.4 million
+# violations), and with only the changed nets' wires removed it still
+# assigned tracks to every net. So the round routes the whole design again,
+# globally and in detail (about an hour). That moves the clock wires as
+# well, and hold read after it differs from the repair's own reading by up
+# to 20 ps, so a second round does not converge. The round is spent only
+# on a miss, and without one the database passes through unchanged.
 set hold_margin 8
 set setup_margin 3
 set rounds 0
-while {$rounds < 2} {
+while {$rounds < 1} {
   set setup_worst [worst_slack_ps max slow]
   set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
   set slew_misses [sta::max_slew_violation_count]

@@ -175,6 +175,62 @@ here is an estimate.
      - not routed
      - 73,383
      - 12,527.1 um2
+   * - grt-4
+     - global routing of cts-3 repeated on the grid of 8871eb7 (scripts of
+       57fbc16, as is route-3)
+     - +2.6 ps
+     - +200.7 ps
+     - 0
+     - +5.7 ps core, +11.1 ps egress
+     - 0
+     - not routed
+     - 73,402
+     - 12,528.9 um2
+   * - route-3
+     - detailed routing, 0 violations at iteration 7 (68 minutes beside
+       another run). Its eco stage stopped twice on RSZ-0074, and its
+       third start was stopped during the reroute to leave the machine to
+       the fourth pass
+     - -4.4 ps (6 endpoints)
+     - +237.1 ps
+     - -21.0 ps
+     - -12.9 ps core (22 endpoints), +11.1 ps egress
+     - 0
+     - 0
+     - 73,402
+     - 12,528.9 um2
+   * - cts-4
+     - clock tree with long leaves split and delay buffers grouped
+       (scripts of the fourth pass)
+     - -33.3 ps (30 endpoints, repaired at global routing)
+     - +217.4 ps
+     - -608.5 ps
+     - +2.4 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 73,133
+     - 12,509.2 um2
+   * - grt-5
+     - global routing
+     - +2.9 ps
+     - +189.5 ps
+     - 0
+     - +1.5 ps core, +12.4 ps egress
+     - 0
+     - not routed
+     - 73,406
+     - 12,538.4 um2
+   * - route-4
+     - detailed routing, 0 violations at iteration 5 (68 minutes beside
+       another run)
+     - -9.2 ps (12 endpoints)
+     - +222.7 ps
+     - -40.5 ps
+     - -7.9 ps core (22 endpoints), +12.4 ps egress
+     - 0
+     - 0
+     - 73,406
+     - 12,538.4 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
