@@ -507,7 +507,16 @@ chains are removed, and the branches are balanced at their leaves instead.
 Each round measures the latest arrival below every leaf driver at the slow
 corner, and a leaf or a whole clock gate that ends more than 25 ps ahead of
 the latest leaf gets a chain of BUFx2 cells at its input, one for each 22 ps
-of the gap.
+of the gap. Where only some loads of a driver are delayed, their pins are
+grouped within 20 um and each group gets a chain of its own at its
+centroid.
+
+Port registers stand in a line along their edge, so the tree builder's
+leaves there can be up to 100 um long despite the cluster diameter. A leaf
+whose farthest register lies more than 35 um from its buffer is split in two
+halves along its longer side, each driven by a buffer of the same size at its
+centroid from the same parent net, which keeps the clock pin slew at TT
+under the 60 ps limit.
 
 The SRAM clock pins are taken off the tree while it is built, because the
 tree builder would give the macros a tree of their own, clocked well ahead
@@ -581,13 +590,15 @@ extracted from its wires and read into the slow and the fast corner. The
 global-routing estimate reads the clock wires slower than they are, so the
 SRAM input hold that was met there can be missed by about 20 ps after
 routing. The eco stage repairs slew, setup and hold on the extracted
-parasitics, legalizes the new cells among the fixed ones and routes every net
-again along its guides. The router does not take over the wires of an earlier
-session, so rerouting only the changed nets is not possible there. A round
-is spent only on a miss (negative slack at the slow or the fast corner, or a
-slew over its limit), and its hold repair aims 5 ps above the miss, for the
-difference to sign-off's extraction. Without a miss the stage passes the
-database through unchanged.
+parasitics, legalizes the new cells among the fixed ones, and routes the
+whole design again, globally and in detail. The router does not take over
+the wires of an earlier session, so rerouting only the changed nets is not
+possible there, and the resizer needs global routes of every net. The stage
+runs one round, and only on a miss (negative slack at the slow or the fast
+corner, or a slew over its limit). Its repair aims 8 ps above a hold miss
+and 3 ps above a setup miss. The reroute moves the clock wires too, so the
+hold that it leaves can differ from the repair's reading by up to 20 ps.
+Without a miss the stage passes the database through unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -231,6 +231,18 @@ here is an estimate.
      - 0
      - 73,406
      - 12,538.4 um2
+   * - eco-2
+     - one repair round on route-4 (83 cells), whole design routed again;
+       the GDS went through signoff-3
+     - +7.4 ps (signoff-3: +7.4 ps)
+     - +208.2 ps (signoff-3: +224.1 ps)
+     - 0
+     - -13.0 ps core (4 endpoints), +12.1 ps egress; signoff-3 the same at
+       FF, +7.7 ps at TT
+     - 0
+     - 0 in routing; DRC and LVS pass (signoff-3)
+     - 73,488
+     - 12,546.8 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -238,5 +250,6 @@ into each corner.
 The records "Trial synthesis and the bank queue depth", "Placement on the
 designed floorplan", "Testbench, coverage and mutants", "Clock tree: from the
 stock tree to leaves", "Routing of the first pass", "Routing and the
-first whole sign-off" and "Scan chains in clock tree order" describe the runs
+first whole sign-off", "Scan chains in clock tree order", "Power grid for the
+IR limit" and "Third pass: clock leaves and the eco stage" describe the runs
 that decided something.

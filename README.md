@@ -10,28 +10,26 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-1, drawn from the GDS by `make picture`: M3 green,
-M4 red, M5 amber, M6 violet, M7 cyan. The macro row of four bank tiles runs
-across the middle (each a mirrored key/sum macro and a count macro facing
-across a 14.4 um channel), with the bank queues north of it, ingress on the
-west edge and egress along the south and east. The fakeram macros have no
-layout in the kit, so only the wires over them show.
+Routed layout of run eco-2, drawn from the GDS by `make picture`: M3 green,
+M4 red, M5 amber, M6 violet, M7 cyan. The power straps on M5 to M7 cover most
+of the picture. The macro row of four bank tiles runs across the middle (each
+a mirrored key/sum macro and a count macro facing across a 14.4 um channel),
+with the bank queues north of it, ingress on the west edge and egress along
+the south and east. The fakeram macros have no layout in the kit, so only the
+wires over them show.
 
 **Status: not signed off.** The RTL is frozen at commit `823dfb6`, with the
 outline fixed at a die of 257.904 x 173.340 um (44,705.1 um2) and a core of
-253.584 x 169.020 um (42,860.8 um2). The second pass (flow of `694dfaa`) is
-routed on M2 to M7, with no violation left by the router, repaired on its
-extracted parasitics (eco-1), streamed to GDS and run through the whole
-`signoff run` in both modes (run signoff-2). Every check passes except slack
-(one hold path at SS, -2.4 ps), clocks (clock pin slew at TT, 60.5 ps),
-electrical (22 ports without a buffer, slew of 333.4 ps on two pins), ir
-(3.16% and 3.44%), and routing, drc and lvs, whose misses come from the eco
-stage writing its database after extraction (verdict SIGNOFF FAIL). Every miss
-stands in `signoff/pending` with its figure. The flow of the current commit
-adds port buffers, puts the scan chains in clock tree order and widens the
-power grid for the IR limit. Its third pass reached global routing (grt-3) on
-the grid of the second pass, and the new grid has been measured only on a
-rebuilt copy of the second pass's database.
+253.584 x 169.020 um (42,860.8 um2). The fourth pass (flow of `b08d31b`) was
+built from synthesis on an empty build, routed on M2 to M7 without violations, repaired
+on its extracted parasitics (eco-2), streamed to GDS and run through the
+whole `signoff run` in both modes (run signoff-3). Routing, DRC, LVS, clocks,
+electrical and every other check pass. Two remain open, slack (hold at FF,
+-13.0 ps on four SRAM data inputs) and ir (2.77% on VSS against 2.5%), and
+the project's own clock tree check finds the core insertion delay at SS at
+406.5 ps against 350 ps. The verdict of that run was SIGNOFF FAIL only
+because `signoff/pending` still held rows for the checks that the fourth pass
+closed, since removed. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -41,28 +39,31 @@ SRAMs) and the specification's uncertainty, hold at FF, SS and TT.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock setup WNS (SS) | 0 | +11.1 ps; `shift` at least +4.57 ns | signoff-2 on eco-1 |
-| egress clock setup WNS (SS) | 0 | +124.8 ps | signoff-2 |
-| hold WNS, every mode and corner | 0 | -2.4 ps in `func` at SS on one endpoint (`scan_in[11]` into the first flop of chain 11); otherwise +0.6 ps at TT, +0.1 ps (egress) and +4.4 ps (core) at FF; `shift` at least +4.4 ps | signoff-2 |
-| routing | no violation | 0 from the router (route-2 at iteration 6, each eco-1 reroute); sign-off finds 24,178 Min_Area and 70 corner spacing misses in eco-1, whose patches the extraction dropped before the write | route-2, signoff-2 |
-| DRC, LVS | no class of error beyond a stock block's | DRC: V1.M2.EN.2 at 17,170 places, M2.S.6 at 6, M3.S.6 at 9; LVS: 11 M2 wire ends missing from the GDS. Both from the eco stage writing its database after extraction; route-2 passed both (signoff-1) | signoff-2 |
-| static IR drop | at most 2.5% per rail | 3.16% VDD, 3.44% VSS; 2.20%, 2.32% with the new grid | signoff-2; grid of `8871eb7` on a rebuilt copy of route-2 |
-| clock pin slew (TT) | at most 60 ps | 60.5 ps on 2 pins of an ingress leaf | signoff-2 |
-| port buffers, slew (SS) | a buffer at each port; 320 ps | 22 ports meet logic directly (buffers added from `10f128a` on); slew 333.4 ps on 2 pins | signoff-2 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 325.5 ps, 58.7 ps at SS; 265.7 ps, 46.7 ps at TT; 238.2 ps, 46.7 ps at FF. Egress 210.3 ps, 35.6 ps at SS; 171.7 ps, 32.4 ps at TT; 152.9 ps, 31.6 ps at FF | own check on the SPEF of eco-1 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | function checks at `823dfb6` |
-| hot-group rate | at least 0.999 | 1.0 | function checks at `823dfb6` |
-| one-bank rate | at least 0.495 | 0.5 | function checks at `823dfb6` |
-| line and branch coverage | at least 90% | 100%, 100% | function checks at `823dfb6` |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | function checks at `823dfb6` |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 83,845 without taps (eco-1); 73,383 at grt-3 with 3,970 hold buffers | eco-1, grt-3 |
+| core clock setup WNS (SS) | 0 | +7.4 ps; `shift` at least +4.62 ns | signoff-3 on eco-2 |
+| egress clock setup WNS (SS) | 0 | +224.1 ps | signoff-3 |
+| hold WNS, every mode and corner | 0 | -13.0 ps at FF on 4 SRAM data inputs (-21.8 ps in all), the same in `shift`; +7.7 ps at TT, +23.2 ps at SS | signoff-3 |
+| routing | no violation | 0 from the router (route-4 at iteration 5, eco-2); routing check passes | signoff-3 |
+| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 94 of 468 windows, as the check draws them) | signoff-3 |
+| static IR drop | at most 2.5% per rail | 2.13% VDD, 2.77% VSS | signoff-3 |
+| clock pin slew (TT) | at most 60 ps | 51.3 ps; clocks check passes | signoff-3 |
+| port buffers, slew (SS) | a buffer at each port; 320 ps | electrical check passes | signoff-3 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 406.5 ps, 62.3 ps at SS; 330.8 ps, 54.0 ps at TT; 291.5 ps, 52.2 ps at FF. Egress 216.6 ps, 35.3 ps at SS; 176.9 ps, 31.6 ps at TT; 157.5 ps, 30.8 ps at FF | own check on the SPEF of eco-2 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-3 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-3 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-3 |
+| line and branch coverage | at least 90% | 100%, 100% | signoff-3 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-3 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 73,488 without taps and fill | signoff-3 on eco-2 |
 | utilization at floorplan | 50% | 50.0% (core 253.6 x 169.0 um) | synth-2 |
-| SLVT share | at most 35% | 15.6% of 83,845 cells (15.2% with fill) | own check on eco-1 |
-| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 13.3%, 14.0%, 17.5%; 0.0%, 17.7%, 17.5%, 17.5% with the grid of `8871eb7` | pdn stage |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-1 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-1 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-1 |
-| global routing overflow | none before detailed routing | 0 (21.8% of the resources used; 23.1% at grt-3) | grt-2, grt-3 |
+| SLVT share | at most 35% | 18.6% of 73,488 cells (17.2% with fill) | own check on eco-2 |
+| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of `8871eb7` |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-2 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-2 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-2 |
+| global routing overflow | none before detailed routing | 0 (23.64% of the resources used) | grt-5 |
+
+Power at SS on the sustained workload is 72.1 mW, of which 49.4 mW is the
+SRAMs' stated figure, so it is an estimate (signoff-3).
 
 ## Building
 
