@@ -23,10 +23,10 @@ outline fixed at a die of 257.904 x 173.340 um (44,705.1 um2) and a core of
 253.584 x 169.020 um (42,860.8 um2). The fourth pass (flow of `b08d31b`) was
 built from synthesis on an empty build, routed on M2 to M7 without violations, repaired
 on its extracted parasitics (eco-2), streamed to GDS and run through the
-whole `signoff run` in both modes (run signoff-3). Routing, DRC, LVS, clocks,
-electrical and every other check pass. Two remain open, slack (hold at FF,
--13.0 ps on four SRAM data inputs) and ir (2.77% on VSS against 2.5%), and
-the project's own clock tree check finds the core insertion delay at SS at
+whole `signoff run` in both modes (run signoff-3). Every check passes except
+two that remain open, slack (hold at FF, -13.0 ps on four SRAM data inputs)
+and ir (2.77% on VSS against 2.5%). Routing, DRC, LVS, clocks and electrical
+pass for the first time, and the project's own clock tree check finds the core insertion delay at SS at
 406.5 ps against 350 ps. The verdict of that run was SIGNOFF FAIL only
 because `signoff/pending` still held rows for the checks that the fourth pass
 closed, since removed. Every miss stands in `signoff/pending` with its figure.
