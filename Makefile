@@ -121,16 +121,18 @@ $(STAMPS)/eco: | $(STAMPS)/route
 # fill, gds and the hand-off views
 include flow/finish.mk
 
-# floorplan and scan rules on the legalized placement
+# floorplan and scan rules on the global placement, once the chains are
+# stitched. CHECK_PLACEMENT=legal also holds the cells out of the keep-outs.
 .PHONY: check
-CHECK_DB ?= $(FLOW_DIR)/4_place.odb
-check: $(if $(filter command line,$(origin CHECK_DB)),,place)
-	CHECK_DB=$(CHECK_DB) $(RUN_OPENROAD) scripts/check_floorplan.tcl
+CHECK_DB ?= $(FLOW_DIR)/4_1_gpl.odb
+CHECK_PLACEMENT ?= global
+check: $(if $(filter command line,$(origin CHECK_DB)),,gpl)
+	CHECK_DB=$(CHECK_DB) CHECK_PLACEMENT=$(CHECK_PLACEMENT) $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
 # constraints and taps by sign-off, before routing
 .PHONY: early
-early: place
-	signoff run signoff/agg_combiner.toml -j $(NUM_THREADS) --early $(FLOW_DIR)/4_place.odb
+early: gpl
+	signoff run signoff/agg_combiner.toml -j $(NUM_THREADS) --early $(FLOW_DIR)/4_1_gpl.odb
 
 # the team's own checks beside sign-off
 include flow/checks.mk
@@ -172,18 +174,20 @@ own-checks-logged:
 
 own-checks: $(OWN_CHECKS)
 
-# the layout picture in the readme, drawn from the gds (a generated file)
+# the layout picture in the readme, drawn from the final database (a generated file)
 .PHONY: picture
-picture: gds
-	$(PYTHON_EXE) scripts/draw_gds.py $(FLOW_DIR)/final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp runs/route.png
+picture: finish
+	$(RUN_OPENROAD) scripts/draw_route.tcl
+	$(PYTHON) scripts/draw_route.py $(FLOW_DIR)/route.shapes.txt runs/route.png
 
 check-final-floorplan:
 	CHECK_DB=$(FLOW_DIR)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
 
-# what every landing runs: the function checks, the flow through global
-# placement and its legalization, then the floorplan rules and sign-off's
-# constraint and tap checks
+# what every landing runs: the function checks beside the flow through
+# global placement and scan stitching, then the floorplan and scan rules and
+# sign-off's constraint and tap checks. Legalization and repair are left to
+# make signoff.
 .PHONY: ci
 ci: model-check
-	$(MAKE) --no-print-directory -j2 function place
+	$(MAKE) --no-print-directory -j2 function gpl
 	$(MAKE) --no-print-directory check early

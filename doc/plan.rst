@@ -453,8 +453,61 @@ Power grid
 M1 and M2 follow the rows. Straps run on M5 (vertical), M6 (horizontal) and
 M7 (vertical), each within 20% of its layer's tracks, and none on M4 outside
 the macros' own pins. M5 straps cross each macro's M4 supply pins. The chip
-feeds the M7 straps at the points of a 40 um array for each supply net, with
-the VDD and VSS arrays offset by 20 um.
+feeds the M7 straps at the points of a 40 um array for each supply net. Each
+VSS point stands 4 um east and 4 um north of a VDD point, on the neighbouring
+strap of the pair, and both arrays reach to within 10 um of every core edge.
+This array is a requirement that the block puts on the chip's grid. The
+points, in block coordinates with the die's lower left corner at the origin,
+are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x
+     - y
+     - Points
+   * - VDD
+     - 9.888 + 40 i um, i = 0 to 6
+     - 4.160 + 40 j um, j = 0 to 4
+     - 35
+   * - VSS
+     - 13.888 + 40 i um, i = 0 to 6
+     - 8.160 + 40 j um, j = 0 to 4
+     - 35
+
+With the earlier array, in which the VSS points stood 20 um from the VDD ones
+(VSS columns from x 29.9 to 229.9 um, rows from y 32.2 to 152.2 um), the west
+edge lay 19 um from the nearest VSS column and the north strip 39 um from the
+nearest VDD row, and VSS dropped 2.77% at a leaf clock buffer 11 um from the
+west edge (run signoff-3). The drop analysis of that run, repeated with the
+resistance of one group of layers set near zero, gave the share of each part
+at the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers taken as ideal
+     - VSS peak drop
+   * - none
+     - 2.77%
+   * - M1, V1 and M2 (rails)
+     - 1.60%
+   * - V2 to V4, M3 and M4 (via stack to M5)
+     - 2.03%
+   * - M5
+     - 2.05%
+   * - M6 and V5
+     - 1.39%
+   * - M7 and V6
+     - 1.64%
+   * - M5 to M7, V5 and V6 (straps)
+     - 0.90%
+
+The straps carry most of the drop, because the current of the cells along
+the west edge crosses 19 um on them to the first VSS column. The same
+analysis with the array above gave 2.07% on VDD and 1.89% on VSS on that
+database. The drop rests on the SRAMs' stated 3 mW, so it is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -504,12 +557,24 @@ The clock gates are resized to ICGx4 in SLVT, because every gated branch
 carries one in series. The tree builder balances gated and free branches by
 chains of large buffers near the root, which set every register late. Those
 chains are removed, and the branches are balanced at their leaves instead.
-Each round measures the latest arrival below every leaf driver at the slow
-corner, and a leaf or a whole clock gate that ends more than 25 ps ahead of
-the latest leaf gets a chain of BUFx2 cells at its input, one for each 22 ps
-of the gap. Where only some loads of a driver are delayed, their pins are
-grouped within 20 um and each group gets a chain of its own at its
-centroid.
+Each round routes the design globally and measures the latest arrival below
+every leaf driver at the slow corner on those routes. The target is the
+latest leaf that carries no delay of its own. A leaf or a whole clock gate
+that ends more than 25 ps ahead of it gets a chain of BUFx2 cells at its
+input, one for each 22 ps of the gap, and one that a chain has taken more
+than 12.5 ps past it gives back a buffer for each 16 ps. Where only some
+loads of a driver are delayed, their pins are grouped within 20 um and each
+group gets a chain of its own at its centroid.
+
+The rounds first ran on placement estimates. Those read the long
+second-level nets of the register tree far later than they route, and the
+latest leaf as built moved from 343.8 ps (second pass) to 438.4 ps (fourth
+pass) on such a net, one that reaches a north-strip cluster from a buffer
+in a channel south of its end. Every other leaf was delayed to it, and as
+the chains unloaded the nets the target leaf itself came early and was
+delayed too. All 926 core leaves of the fourth pass had delay buffers above
+them, and the routed insertion delay rose from 325.5 ps to 406.5 ps. The
+record "Core clock insertion delay" gives the paths stage by stage.
 
 Port registers stand in a line along their edge, so the tree builder's
 leaves there can be up to 100 um long despite the cluster diameter. A leaf
@@ -527,6 +592,16 @@ slow that leaf. There is no planned offset, since any offset counts against
 the 80 ps skew. Hold at the SRAM inputs (50 ps, 55 ps with the derate) is
 repaired at FF after the tree, with the HB delay cells allowed, and the
 repair places them next to the pins in the channels.
+
+Detailed routing reads hold at the SRAM inputs worse than global routing
+does. Over the 128 SRAM inputs that global routing left within 20 ps of the
+limit in the fourth pass (grt-5), routing (route-4) read them 6.6 ps worse
+at the median, 15.5 ps at the 95th percentile and 18.5 ps at worst. The
+global routing stage therefore repairs hold with 20 ps more uncertainty on
+the SRAM clock pins than the 8 ps of the constraints, on top of its 10 ps
+margin, so that those inputs leave global routing at least 30 ps above the
+limit. The eco stage then repairs what routing still misses with an 8 ps
+margin and reroutes only the nets it touched.
 
 Scan
 ====

@@ -25,3 +25,9 @@ check-clock-tree:
 
 check-scan:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_scan_shift.py $(CHECK_SCAN_NETLIST)
+
+# the latest, earliest and latest undelayed sink of a clock (CHECK_CLOCK,
+# core_clk by default) at SS, stage by stage. CHECK_SPEF names one file.
+.PHONY: clock-paths
+clock-paths:
+	CHECK_DB=$(newest_db) CHECK_SPEF="$(CHECK_SPEF)" $(RUN_OPENROAD) scripts/report_clock_paths.tcl

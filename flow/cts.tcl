@@ -211,8 +211,8 @@ proc gate_above {cell} {
   }
 }
 
-proc delay_pins {pins gap} {
-  global delay_master delay_step inserted
+proc delay_pins {owner pins gap} {
+  global delay_master delay_step inserted chains
 
   # pins more than 20 um apart get a chain each. One small buffer that
   # drove two registers 99 um apart gave 100 ps of clock slew at TT.
@@ -244,24 +244,53 @@ proc delay_pins {pins gap} {
       set sum_y [expr {$sum_y + $y}]
     }
     set location [list [expr {$sum_x / [llength $members] / 1000.0}] [expr {$sum_y / [llength $members] / 1000.0}]]
+    set chain {}
     for {set step 0} {$step < max(1, int($gap / $delay_step))} {incr step} {
       insert_buffer -buffer_cell $delay_master -load_pins $members -location $location \
         -buffer_name skew_delay_$inserted -net_name skew_delay_net_$inserted
       # the new buffer drives the pins now, and the next one goes ahead of it
       set driver [get_pins -of_objects [get_nets -of_objects [lindex $members 0]] -filter "direction == output"]
       set members [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      lappend chain [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       incr inserted
     }
+    dict lappend chains $owner $chain
   }
 }
 
+# a delay buffer leaves its chain: its loads move to its input net
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# the rounds read the leaves on global routes, made anew for each round.
+# On placement estimates the long second-level nets of the register tree
+# read far later than they routed (215 ps of wire on one of 114 um), so
+# every other leaf was delayed to match them, and all 926 core leaves ended
+# with delay buffers above them.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 set delay_master BUFx2_ASAP7_75t_SL
 set delay_step 22.0
 set inserted 0
-for {set round 1} {$round <= 4} {incr round} {
+set delayed {}
+set chains {}
+set removed 0
+for {set round 1} {$round <= 6} {incr round} {
   set before $inserted
+  set removed_before $removed
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  set measured {}
   foreach clock {core_clk egress_clk} {
     set leaves {}
     set register_pins {}
@@ -284,12 +313,68 @@ for {set round 1} {$round <= 4} {incr round} {
     set latest [lindex $order end]
     puts [format "skew round %d %s: leaves end between %.1f (%s) and %.1f ps (%s), %d leaves" $round $clock \
       $earliest [lindex $order 0] $latest [lindex $order end-1] [dict size $latest_leaf]]
+
+    # the target is the latest leaf without a delay of its own. A delayed
+    # leaf that became the latest only because the delay buffers unloaded
+    # its net would otherwise raise every other leaf in the next round.
+    set free {}
+    dict for {leaf leaf_latest} $latest_leaf {
+      set gate [expr {[string match ICG* [get_property [get_cells $leaf] ref_name]] ? $leaf : [gate_above [get_cells $leaf]]}]
+      if {![dict exists $delayed $leaf] && ($gate eq "" || ![dict exists $delayed $gate])} { lappend free $leaf_latest }
+    }
+    if {[llength $free]} {
+      set latest [tcl::mathfunc::max {*}$free]
+      puts [format "skew round %d %s: target %.1f ps, the latest of %d leaves without delay" $round $clock $latest [llength $free]]
+    }
+    dict set measured $clock [list $leaves $register_pins $latest_leaf $gates $latest]
+  }
+
+  # the resizer legalizes each new buffer while the parasitics come from
+  # global routes, and the legalizer stopped there on a floating point
+  # exception, so the edits run with placement parasitics in place
+  estimate_parasitics -placement
+  foreach clock {core_clk egress_clk} {
+    lassign [dict get $measured $clock] leaves register_pins latest_leaf gates latest
+
+    # a leaf or gate that the delay has taken past the target, because the
+    # target fell once the chains unloaded the nets, gives buffers back.
+    # Gates go first, and the leaves below a gate that gave some wait a round.
+    set trimmed {}
+    foreach pass {gate leaf} {
+      dict for {owner owner_chains} $chains {
+        if {$pass eq "gate" && [dict exists $gates $owner]} {
+          set owner_latest [tcl::mathfunc::max {*}[lmap leaf [dict get $gates $owner] { dict get $latest_leaf $leaf }]]
+        } elseif {$pass eq "leaf" && ![dict exists $gates $owner] && [dict exists $latest_leaf $owner]} {
+          set gate [gate_above [get_cells $owner]]
+          if {$gate ne "" && [dict exists $trimmed $gate]} continue
+          set owner_latest [dict get $latest_leaf $owner]
+        } else {
+          continue
+        }
+        set excess [expr {int(($owner_latest - $latest) / 16.0)}]
+        if {$owner_latest < $latest + 12.5 || $excess < 1} continue
+        set kept {}
+        foreach chain $owner_chains {
+          set count [expr {min($excess, [llength $chain])}]
+          if {$count > 0} {
+            foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+              bypass $inst
+              incr removed
+            }
+          }
+          lappend kept [lrange $chain 0 end-$count]
+        }
+        dict set chains $owner $kept
+        dict set trimmed $owner 1
+      }
+    }
     set done {}
     dict for {gate members} $gates {
       set gate_latest [tcl::mathfunc::max {*}[lmap leaf $members { dict get $latest_leaf $leaf }]]
       if {$gate_latest < $latest - 25.0} {
-        delay_pins [clock_input [get_cells $gate]] [expr {$latest - $gate_latest}]
+        delay_pins $gate [clock_input [get_cells $gate]] [expr {$latest - $gate_latest}]
         foreach leaf $members { dict set done $leaf 1 }
+        dict set delayed $gate 1
       }
     }
     dict for {leaf leaf_latest} $latest_leaf {
@@ -299,17 +384,17 @@ for {set round 1} {$round <= 4} {incr round} {
       set output [get_pins -of_objects [get_cells $leaf] -filter "direction == output"]
       set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
       if {[llength $loads] == [llength [dict get $leaves $leaf]]} {
-        delay_pins [clock_input [get_cells $leaf]] [expr {$latest - $leaf_latest}]
+        delay_pins $leaf [clock_input [get_cells $leaf]] [expr {$latest - $leaf_latest}]
       } else {
         set sinks [lmap pin $loads { expr {[dict exists $register_pins [get_full_name $pin]] ? $pin : [continue]} }]
-        delay_pins $sinks [expr {$latest - $leaf_latest}]
+        delay_pins $leaf $sinks [expr {$latest - $leaf_latest}]
       }
+      dict set delayed $leaf 1
     }
   }
-  if {$inserted == $before} break
-  estimate_parasitics -placement
+  if {$inserted == $before && $removed == $removed_before} break
 }
-puts "skew: $inserted delay buffers"
+puts "skew: $inserted delay buffers inserted, $removed taken out again"
 
 # scan chains in clock tree order. A shift path between two leaves fails
 # hold at the fast corner even at zero skew, because the derates act on

@@ -17,9 +17,6 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # parasitics of the routed wires, read into each corner
 define_process_corner -ext_model_index 0 X
 proc read_routed_parasitics {file} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $file
   read_spef -corner slow $file
   read_spef -corner fast $file
   est::set_parasitics_src detailed_routing
@@ -42,88 +39,142 @@ proc route_violations {report} {
   return $count
 }
 
+# shapes of every clock net, to show that the round leaves them alone
+proc clock_wires {} {
+  set shapes [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    dict set shapes [$net getName] [list [$wire getLength] [$wire getBBox]]
+  }
+  return $shapes
+}
+
 set reports $flow_dir/reports
 read_routed_parasitics $flow_dir/6_route.spef
 report_stage_summary 6_eco_0
 
-# one repair round on the routed database. The cells that are added or
-# resized are legalized among the others, which stay where they are. The
-# router does not take over the wires of an earlier session: started on
-# them, it laid every net again over the old wires (2.4 million
-# violations), and with only the changed nets' wires removed it still
-# assigned tracks to every net. So the round routes the whole design again,
-# globally and in detail (about an hour). That moves the clock wires as
-# well, and hold read after it differs from the repair's own reading by up
-# to 20 ps, so a second round does not converge. The round is spent only
-# on a miss, and without one the database passes through unchanged.
+set setup_worst [worst_slack_ps max slow]
+set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+  $setup_worst $hold_worst $slew_misses]
+
+# without a miss the routed database passes through as it was read
+if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
+  file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+  file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+  puts "eco: no miss, copied $flow_dir/6_route.odb to $flow_dir/6_eco.odb"
+  return
+}
+
+# one incremental round on the routed database. Only the nets of the cells
+# that the repair adds or resizes lose their wires. Every other net, the
+# clock nets included, keeps its routing, and the router finishes what is
+# open. Setup is repaired by sizing alone, because buffering needs global
+# routes that reach every pin, and a routed database read in a new session
+# has them for only part of some nets (RSZ-0074).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set clock_before [clock_wires]
+
 set hold_margin 8
 set setup_margin 3
-set rounds 0
-while {$rounds < 1} {
-  set setup_worst [worst_slack_ps max slow]
-  set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
-  set slew_misses [sta::max_slew_violation_count]
-  puts [format "eco round %d: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
-    $rounds $setup_worst $hold_worst $slew_misses]
-  if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} break
-  incr rounds
-
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  # the resizer builds its buffer trees from global routes. On a routed
-  # database they reached only part of some nets (RSZ-0074 in
-  # repair_timing, also after a new global route), so the wires go first
-  # and the design is routed globally again
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -congestion_iterations 100
-  global_route -start_incremental
-  if {$slew_misses > 0} {
-    repair_design -slew_margin 0 -cap_margin 0
-  }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 75
-  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
-
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "eco round $rounds: [llength $changed] cells added or resized"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-  set drc_report $reports/6_eco_${rounds}_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
-  set violations [route_violations $drc_report]
-  puts "eco round $rounds: $violations routing violations"
-  if {$violations > 0} {
-    write_stage 6_eco_failed
-    flow_error "routing after eco round $rounds ends with $violations violations (see $drc_report)"
-  }
-  if {![design_is_routed]} {
-    flow_error "nets are left unrouted after eco round $rounds"
-  }
-
-  # the database is written ahead of extraction, which drops the router's
-  # patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire ends
-  # and broke V1 enclosure at 17,170 places.
-  write_stage 6_eco
-  read_routed_parasitics $flow_dir/6_eco.spef
-  report_stage_summary 6_eco_$rounds
+global_route -start_incremental
+if {$slew_misses > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
 }
+if {$setup_worst < 0} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -max_utilization 75
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of the touched nets go, and the router lays them again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# an untouched net whose pin lost its access point stops the router
+# (DRT-1231). Its wires go too, and the router runs once more.
+set drc_report $reports/6_eco_drc.rpt
+set route_log $reports/6_eco_route.log
+set started [clock seconds]
+if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1}} message]} {
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  set nets {}
+  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  if {![llength $nets]} {
+    flow_error "detailed routing of the eco round stopped: $message"
+  }
+  puts "eco: [llength $nets] nets without pin access, their wires removed: $message"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
+}
+puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
+set violations [route_violations $drc_report]
+puts "eco: $violations routing violations"
+if {$violations > 0} {
+  write_stage 6_eco_failed
+  flow_error "routing after the eco round ends with $violations violations (see $drc_report)"
+}
+if {![design_is_routed]} {
+  flow_error "nets are left unrouted after the eco round"
+}
+
+set clock_after [clock_wires]
+set moved 0
+dict for {name shape} $clock_before {
+  if {![dict exists $clock_after $name] || [dict get $clock_after $name] ne $shape} { incr moved }
+}
+puts "eco: $moved of [dict size $clock_before] clock nets changed their wires"
+
+# the database is written ahead of extraction, which drops the router's
+# patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire ends
+# and broke V1 enclosure at 17,170 places.
+write_stage 6_eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_eco.spef
+read_routed_parasitics $flow_dir/6_eco.spef
 
 check_placement -verbose
 report_stage_summary 6_eco
@@ -132,11 +183,5 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.txt
 if {[worst_slack_ps max slow] < 0 || [worst_slack_ps min slow] < 0 || [worst_slack_ps min fast] < 0} {
-  puts "eco: timing is still missed after $rounds rounds (see $reports/6_eco.txt)"
-}
-
-# without a round the routed database passes through as it was read
-if {$rounds == 0} {
-  file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
-  puts "copied $flow_dir/6_route.odb to $flow_dir/6_eco.odb"
+  puts "eco: timing is still missed after the round (see $reports/6_eco_setup.txt and 6_eco_hold.txt)"
 }

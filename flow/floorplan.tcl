@@ -13,9 +13,7 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 proc snap {value grid} { return [expr {ceil($value / $grid - 1e-9) * $grid}] }
 
-# size from the synthesized area
-set utilization 0.50
-set aspect 1.5
+# synthesized area
 set macro_area 0.0
 set cell_area 0.0
 set unit_area [dict create ingress 0.0 egress 0.0 bank 0.0 top 0.0]
@@ -64,15 +62,25 @@ if {[dict get $unit_area ingress] == 0.0 || [dict get $unit_area egress] == 0.0}
 # core height only needs whole rows.
 set grid_x 0.432
 set grid_y 2.16
+
+# outline, fixed at the rtl freeze (823dfb6) from 50% utilization of the
+# synthesized cells plus macros: core area = (cell area + macro area) / 0.50,
+# as a 3:2 core of whole rows with its width on grid_x, inside a margin of
+# 2.16 um. The stage stops when a later synthesis puts utilization, by the
+# same formula, more than half a percentage point from 50%.
+set die_width 257.904
+set die_height 173.340
+set core_width 253.584
+set core_height 169.020
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] 0.27]
-set core_width [snap [expr {$core_height * $aspect}] $grid_x]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um, utilization %.1f%%" \
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2), utilization %.2f%%" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {$die_width * $die_height}] [expr {100 * $utilization}]]
+if {abs($utilization - 0.50) > 0.005} {
+  flow_error [format "cells and macros of %.1f um2 fill %.2f%% of the frozen core, more than half a point from 50%%" \
+    [expr {$cell_area + $macro_area}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -24,7 +24,21 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/6_grt_c
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
+
+# hold at the sram inputs. Detailed routing read them up to 18.5 ps worse
+# than global routing (route-4 against grt-5, over the 128 inputs within
+# 20 ps of the limit at global routing, 15.5 ps at the 95th percentile), so
+# their clock pins carry 20 ps more hold uncertainty while hold is repaired.
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set sram_clock_pins [get_pins -of_objects $srams -filter "is_clock"]
+set sram_inputs [lmap pin [get_pins -of_objects $srams -filter "direction == input"] {
+  expr {[get_property $pin is_clock] ? [continue] : $pin}
+}]
+set_clock_uncertainty -hold 28 $sram_clock_pins
+report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 1
 repair_timing -hold -hold_margin 10 -max_utilization 70
+unset_clock_uncertainty -hold $sram_clock_pins
+report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_incremental_congestion.rpt

@@ -6,11 +6,16 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_y [expr {[$core yMin] / double($dbu)}]
 
-# the chip feeds the m7 straps from a 40 um array for each net, with the
-# vss array 20 um from the vdd one. With an m7 pair every 8 um, vdd and vss
-# 4 um apart, every feed point of both arrays lies on a strap of its net.
+# the chip feeds the m7 straps from a 40 um array for each net, each vss
+# point 4 um east and 4 um north of a vdd point, and both arrays run to
+# within 10 um of every core edge. With the vss array 20 um off, the west
+# edge lay 19 um from the nearest vss column, and the current of the cells
+# there crossed that distance on the straps (2.77% of static drop on vss,
+# 0.90% with the straps taken as ideal). With an m7 pair every 8 um, vdd
+# and vss 4 um apart, every feed point of both arrays lies on a strap of
+# its net.
 set feed_pitch 40.0
-set feed_offset 20.0
+set feed_offset 4.0
 set m7_pitch 8.0
 set m7_width 0.544
 set m7_first [expr {4.0 - $m7_width / 2}]

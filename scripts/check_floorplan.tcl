@@ -32,17 +32,20 @@ if {$property eq "NULL"} {
   fail "the database does not record the synthesized cell area"
 } else {
   set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
-  if {$utilization < 0.49 || $utilization > 0.505} {
-    fail [format "utilization at the floorplan is %.1f%%, not 50%%" [expr {100 * $utilization}]]
+  if {abs($utilization - 0.50) > 0.005} {
+    fail [format "utilization at the floorplan is %.2f%%, more than half a point from 50%%" [expr {100 * $utilization}]]
   } else {
-    pass [format "utilization at the floorplan %.1f%%" [expr {100 * $utilization}]]
+    pass [format "utilization at the floorplan %.2f%%" [expr {100 * $utilization}]]
   }
 }
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect - 1.5) > 0.015} {
-  fail [format "core is %.3f x %.3f um, %.3f:1 and not 3:2" $core_width $core_height $aspect]
-} else {
-  pass [format "core %.3f x %.3f um (%.3f:1)" $core_width $core_height $aspect]
+foreach {name box wanted} [list die $die {0 0 257.904 173.340} core $core {2.16 2.16 255.744 171.180}] {
+  set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set shown [lmap value $found { format %.3f [um $value] }]
+  if {$found ne [lmap value $wanted { expr {round($value * $dbu)} }]} {
+    fail "$name is ($shown) um, not the frozen ([lmap value $wanted { format %.3f $value }]) um"
+  } else {
+    pass "$name ($shown) um"
+  }
 }
 
 # macro row: four tiles from west to east, key and sum mirrored, count upright
@@ -109,7 +112,13 @@ for {set index 0} {$index + 1 < [llength $row]} {incr index} {
   }
 }
 
-# keep-outs: no row and no cell within a halo of a macro
+# keep-outs: no row and no cell within a halo of a macro. Cells of a
+# global placement are not legalized and still reach into the keep-outs,
+# so with CHECK_PLACEMENT=global only the rows are judged.
+set placement [expr {[info exists ::env(CHECK_PLACEMENT)] ? $::env(CHECK_PLACEMENT) : "legal"}]
+if {$placement ni {global legal}} {
+  fail "CHECK_PLACEMENT is '$placement', neither global nor legal"
+}
 set halo_property [odb::dbDoubleProperty_find $block macro_halo]
 set halo [expr {$halo_property eq "NULL" ? 1.0 : [$halo_property getValue]}]
 set reach [expr {round($halo * $dbu) - 1}]
@@ -130,6 +139,7 @@ foreach inst $macros {
   if {[llength $rows]} {
     fail "[llength $rows] rows, such as [lindex $rows 0], reach into the keep-out of [$inst getName]"
   }
+  if {$placement ne "legal"} continue
   foreach other [$block getInsts] {
     if {[[$other getMaster] isBlock] || ![$other isPlaced]} continue
     set other_box [$other getBBox]
@@ -140,7 +150,8 @@ foreach inst $macros {
   }
 }
 if {$crowded > 5} { fail "$crowded cells in all lie in macro keep-outs" }
-if {!$crowded} { pass [format "keep-outs of %.2f um clear" $halo] }
+if {!$crowded && $placement eq "legal"} { pass [format "keep-outs of %.2f um clear" $halo] }
+if {$placement eq "global"} { pass [format "keep-outs of %.2f um judged on the rows only, as the cells are not legalized" $halo] }
 
 # pin sides
 set sides {}
@@ -166,6 +177,26 @@ foreach term [$block getBTerms] {
   }
 }
 pass "pins by edge: $sides"
+
+# supplies
+set open_pins {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  fail "[llength $open_pins] supply pins are open or on the wrong net, such as [join [lrange $open_pins 0 2] {, }]"
+} else {
+  pass "$supply_pins supply pins on VDD and VSS"
+}
 
 # routing layers: m2 to m7, and nothing above m7 in the platform
 set routing [lmap layer [$tech getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
@@ -356,6 +387,14 @@ if {[dict size $on_chain] != $scan_total} {
   fail "[dict size $on_chain] of $scan_total scan flops lie on a complete chain"
 } else {
   pass "every one of $scan_total scan flops lies on one of the $chain_count chains"
+}
+
+# constraints on the stitched netlist, read as the flow reads them
+read_timing {slow SS}
+if {[catch {read_constraints constraints/func.sdc; check_constraints} message]} {
+  fail $message
+} else {
+  pass "constraints/func.sdc matches the netlist and leaves no endpoint unconstrained"
 }
 
 if {[llength $failures]} {

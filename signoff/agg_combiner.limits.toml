@@ -76,3 +76,9 @@ min = 0.999
 [[goal]]
 figure = "bench_bank_rate"
 min = 0.495
+
+# outline fixed at RTL freeze: die 257.904 x 173.340 um, from 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44700.0
+max = 44710.0
