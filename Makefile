@@ -113,9 +113,15 @@ $(STAMPS)/route: | $(STAMPS)/grt
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
+# up to three attempts: one that stops on pins without access writes them
+# down, and the next takes their nets' wires off too
+ECO_BLOCKED := $(FLOW_DIR)/reports/6_eco_blocked_pins.txt
 $(STAMPS)/eco: | $(STAMPS)/route
-	rm -f $@
-	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+	rm -f $@ $(ECO_BLOCKED)
+	for attempt in 1 2 3; do \
+	  if $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_$$attempt.log; then break; fi; \
+	  if [ $$attempt = 3 ] || [ ! -s $(ECO_BLOCKED) ]; then exit 1; fi; \
+	done
 	echo $(eco_hash) > $@
 
 # fill, gds and the hand-off views
@@ -182,6 +188,35 @@ picture: finish
 
 check-final-floorplan:
 	CHECK_DB=$(FLOW_DIR)/final.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl
+
+# the views as a chip team takes them: two blocks placed and reached from
+# the chip's edge, and the Liberty model against the netlist at each corner.
+# Every step runs, and the target fails if any of them failed.
+TRIAL_DIR ?= build/trial
+TRIAL_VIEWS ?= $(VIEWS_DIR)
+.PHONY: trial trial-run trial-broken
+trial: views
+	$(MAKE) --no-print-directory trial-run
+
+trial-run:
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	failed=0; \
+	export TRIAL_DIR=$(TRIAL_DIR) TRIAL_VIEWS=$(TRIAL_VIEWS); \
+	$(RUN_OPENROAD) scripts/trial_placement.tcl 2>&1 | tee $(TRIAL_DIR)/placement.log || failed=1; \
+	for corner in SS TT FF; do \
+	  TRIAL_STEP=model CORNER=$$corner sta -no_init -exit scripts/trial_timing.tcl 2>&1 | tee $(TRIAL_DIR)/model_$$corner.log || failed=1; \
+	  TRIAL_STEP=netlist CORNER=$$corner $(RUN_OPENROAD) scripts/trial_timing.tcl 2>&1 | tee $(TRIAL_DIR)/netlist_$$corner.log || failed=1; \
+	done; \
+	TRIAL_STEP=compare $(RUN_OPENROAD) scripts/trial_timing.tcl 2>&1 | tee $(TRIAL_DIR)/compare.log || failed=1; \
+	exit $$failed
+
+# the same on a copy with a pin moved to M8 and an arc left out of the
+# Liberty, which must fail
+trial-broken: views
+	rm -rf build/trial-broken
+	$(PYTHON) scripts/break_views.py $(VIEWS_DIR) build/trial-broken/views
+	$(MAKE) --no-print-directory trial-run TRIAL_VIEWS=build/trial-broken/views TRIAL_DIR=build/trial-broken/run
 
 # what every landing runs: the function checks beside the flow through
 # global placement and scan stitching, then the floorplan and scan rules and

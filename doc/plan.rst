@@ -371,9 +371,8 @@ Size and floorplan
 The cells are estimated at 17,000 scan flip-flops of 0.3645 um2 and 31,000
 other cells of about 0.09 um2, near 9,300 um2. The eight macros of
 16.72 x 84.0 um take 11,236 um2. At 50% utilization the core is near
-41,070 um2, which a 3:2 rectangle gives as about 248 x 166 um. The outline is
-computed from the synthesized area by the floorplan script and fixed at RTL
-freeze.
+41,070 um2, which a 3:2 rectangle gives as about 248 x 166 um. The outline was
+computed from the synthesized area at RTL freeze and is fixed since.
 
 The first synthesis (run synth-1) gave 68,558 instances with 19,605
 flip-flops and 10,180 um2 of cells at ``BANK_QUEUE_DEPTH`` 4, the smallest
@@ -386,9 +385,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``823dfb6``. Later RTL changes need a reason
-from a report, a review or a failing test. The floorplan script computes the
-outline from the synthesized area of that RTL (68,534 instances) at 50%
-utilization, and it is fixed from here on:
+from a report, a review or a failing test. The outline was computed from the
+synthesized area of that RTL (68,534 instances) at 50% utilization, as a 3:2
+core of whole rows with its width on the 0.432 um grid inside a 2.16 um
+margin, and the floorplan script now states it as figures. The stage stops
+when a synthesis fills the frozen core to more than half a point from 50%,
+with utilization taken as the cell and macro area over the core area, and
+the floorplan and scan rules check holds the die and core to these figures:
 
 .. list-table::
    :header-rows: 1
@@ -662,18 +665,20 @@ can break spacing to the wires.
 
 Timing is judged once more on the routed database, with the parasitics
 extracted from its wires and read into the slow and the fast corner. The
-global-routing estimate reads the clock wires slower than they are, so the
-SRAM input hold that was met there can be missed by about 20 ps after
-routing. The eco stage repairs slew, setup and hold on the extracted
-parasitics, legalizes the new cells among the fixed ones, and routes the
-whole design again, globally and in detail. The router does not take over
-the wires of an earlier session, so rerouting only the changed nets is not
-possible there, and the resizer needs global routes of every net. The stage
-runs one round, and only on a miss (negative slack at the slow or the fast
-corner, or a slew over its limit). Its repair aims 8 ps above a hold miss
-and 3 ps above a setup miss. The reroute moves the clock wires too, so the
-hold that it leaves can differ from the repair's reading by up to 20 ps.
-Without a miss the stage passes the database through unchanged.
+eco stage repairs what routing leaves on those parasitics: slew, setup by
+sizing alone, and hold with an 8 ps margin (setup with 3 ps). It legalizes
+the new and resized cells among the others, which stay where they are,
+takes the wires off only the nets of those cells, and lets the router finish
+what is open. Every other net keeps its routing, the clock nets included,
+and the stage counts the clock nets whose wires changed. Sizing alone serves
+setup, because buffering needs global routes that reach every pin of a net,
+and a routed database read in a new session has them for only part of some
+nets (RSZ-0074). The router can stop on a pin of an untouched net that lost
+its access point beside the edits (DRT-1231). The stage then writes the pin
+down and fails, and ``make`` runs it again, up to three times, taking the
+wires of those pins' nets off as well. The stage runs only on a miss
+(negative slack at the slow or the fast corner, or a slew over its limit),
+and without one it passes the database through unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -681,9 +686,9 @@ Without a miss the stage passes the database through unchanged.
    * - View
      - File under ``build/views``
      - Make target
-   * - GDS
-     - ``build/flow/final.gds`` (streamed with the seven-layer map)
-     - ``gds``
+   * - GDS, streamed with the seven-layer map
+     - ``agg_combiner.gds``
+     - ``views``
    * - LEF abstract
      - ``agg_combiner.lef``
      - ``lef``
@@ -696,8 +701,8 @@ Without a miss the stage passes the database through unchanged.
    * - parasitics (one rule set, so the three are equal)
      - ``agg_combiner_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - ``spef``
-   * - constraints in functional mode, port budgets resolved
-     - ``agg_combiner.sdc``
+   * - constraints of each mode, standing alone
+     - ``agg_combiner_func.sdc``, ``agg_combiner_shift.sdc``
      - ``sdc``
 
 The fakeram macros have no layout in the kit. They stay empty cells in the

@@ -116,14 +116,32 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
+
+# a pin of an untouched net can lose its access point next to the edits
+# (DRT-1231), and the router then stops. The attempt writes such pins to a
+# file and fails, and the next attempt, which repeats the same edits, takes
+# their nets' wires off as well.
+set blocked_file $flow_dir/reports/6_eco_blocked_pins.txt
+set blocked {}
+if {[file exists $blocked_file]} {
+  set stream [open $blocked_file]
+  set blocked [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach pin_name $blocked {
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} { flow_error "no instance for the blocked pin $pin_name" }
+  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { flow_error "no net on the blocked pin $pin_name" }
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted"
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted, [llength $blocked] pins without access in an earlier attempt"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# an untouched net whose pin lost its access point stops the router
-# (DRT-1231). Its wires go too, and the router runs once more.
 set drc_report $reports/6_eco_drc.rpt
 set route_log $reports/6_eco_route.log
 set started [clock seconds]
@@ -131,24 +149,14 @@ if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute
   set stream [open $route_log]
   set text [read $stream]
   close $stream
-  set nets {}
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  if {![llength $nets]} {
+  set found [lmap {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin_name }]
+  if {![llength $found]} {
     flow_error "detailed routing of the eco round stopped: $message"
   }
-  puts "eco: [llength $nets] nets without pin access, their wires removed: $message"
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
+  set stream [open $blocked_file a]
+  puts $stream [join [lsort -unique $found] "\n"]
+  close $stream
+  flow_error "detailed routing of the eco round stopped on [llength $found] pins without access, written to $blocked_file for the next attempt"
 }
 puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
 set violations [route_violations $drc_report]

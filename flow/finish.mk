@@ -5,14 +5,17 @@ export VIEWS_DIR
 finish_hash := $(call hash,flow/common.tcl flow/finish.tcl constraints/func.sdc,$(eco_hash))
 gds_hash := $(call hash,scripts/stream_gds.py scripts/check_gds_layers.py,$(finish_hash))
 views_hash := $(call hash,flow/common.tcl flow/views.tcl,$(finish_hash))
-liberty_hash := $(call hash,constraints/func.sdc,$(views_hash))
+lef_hash := $(call hash,signoff/agg_combiner.power.toml,$(views_hash))
+liberty_hash := $(call hash,constraints/func.sdc /opt/signoff/sdc.tcl,$(views_hash))
+sdc_hash := $(call hash,constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl,$(views_hash))
 
 $(eval $(call stage,finish,$(finish_hash),$(FLOW_DIR)/final.odb))
 $(eval $(call stage,gds,$(gds_hash),$(FLOW_DIR)/final.gds))
-$(eval $(call stage,lef,$(views_hash),$(VIEWS_DIR)/agg_combiner.lef))
+$(eval $(call stage,gds_view,$(gds_hash),$(VIEWS_DIR)/agg_combiner.gds))
+$(eval $(call stage,lef,$(lef_hash),$(VIEWS_DIR)/agg_combiner.lef))
 $(eval $(call stage,spef,$(views_hash),$(VIEWS_DIR)/agg_combiner_TT.spef))
 $(eval $(call stage,netlist,$(finish_hash),$(VIEWS_DIR)/agg_combiner.v))
-$(eval $(call stage,sdc,$(finish_hash),$(VIEWS_DIR)/agg_combiner.sdc))
+$(foreach mode,func shift,$(eval $(call stage,sdc_$(mode),$(sdc_hash),$(VIEWS_DIR)/agg_combiner_$(mode).sdc)))
 $(foreach corner,SS TT FF,$(eval $(call stage,liberty_$(corner),$(liberty_hash),$(VIEWS_DIR)/agg_combiner_$(corner).lib)))
 
 $(STAMPS)/finish: | $(STAMPS)/eco
@@ -28,10 +31,16 @@ $(STAMPS)/gds: | $(STAMPS)/finish
 	echo $(gds_hash) > $@
 
 # views, each from its own session
+$(STAMPS)/gds_view: | $(STAMPS)/gds
+	rm -f $@
+	mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/agg_combiner.gds
+	echo $(gds_hash) > $@
+
 $(STAMPS)/lef: | $(STAMPS)/finish
 	rm -f $@
 	VIEW=lef $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_lef.log
-	echo $(views_hash) > $@
+	echo $(lef_hash) > $@
 
 $(STAMPS)/spef: | $(STAMPS)/finish
 	rm -f $@
@@ -51,12 +60,13 @@ $(STAMPS)/netlist: | $(STAMPS)/finish
 	cp $(FLOW_DIR)/final_pg.v $(VIEWS_DIR)/agg_combiner_pg.v
 	echo $(finish_hash) > $@
 
-$(STAMPS)/sdc: | $(STAMPS)/finish
+# each mode from its own session, written out so that it stands alone
+$(STAMPS)/sdc_%: | $(STAMPS)/spef
 	rm -f $@
-	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/final.sdc $(VIEWS_DIR)/agg_combiner.sdc
-	echo $(finish_hash) > $@
+	VIEW=sdc MODE=$* $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_sdc_$*.log
+	echo $(sdc_hash) > $@
 
-.PHONY: liberty views
+.PHONY: liberty sdc views
 liberty: liberty_SS liberty_TT liberty_FF
-views: lef liberty spef netlist sdc
+sdc: sdc_func sdc_shift
+views: gds_view lef liberty spef netlist sdc

@@ -243,6 +243,40 @@ here is an estimate.
      - 0 in routing; DRC and LVS pass (signoff-3)
      - 73,488
      - 12,546.8 um2
+   * - cts-2b
+     - clock tree of the second pass's flow (``9fa4c35``) rebuilt on the
+       frozen netlist, to report its tree stage by stage
+     - -36.9 ps (1 endpoint)
+     - +110.0 ps
+     - -36.9 ps
+     - -6.4 ps core (3 endpoints), +9.5 ps egress
+     - not routed
+     - not routed
+     - 82,794
+     - 13,683.2 um2
+   * - cts-5
+     - clock tree with skew rounds on global routes, on the placement of
+       the fourth pass
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 71,460
+     - 12,355.9 um2
+   * - grt-6
+     - global routing of cts-4 with 20 ps more hold uncertainty on the SRAM
+       clock pins during hold repair (SRAM inputs at +30.0 ps after it)
+     - +3.1 ps
+     - +189.5 ps
+     - 0
+     - -5.1 ps core (6 endpoints, flop to flop after legalization), +12.4
+       ps egress
+     - 0
+     - not routed
+     - 73,735
+     - 12,572.0 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Copy the hand-off views with two faults that the placement trial must catch."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+DESIGN = "agg_combiner"
+MOVED_PIN = "in_data[0]"
+DROPPED_ARC_PIN = "out_valid"
+
+
+def fail(message):
+    print(f"break_views: FAIL: {message}")
+    sys.exit(1)
+
+
+def move_pin_to_m8(text):
+    start = text.find(f"  PIN {MOVED_PIN}\n")
+    end = text.find(f"  END {MOVED_PIN}\n", start)
+    if start < 0 or end < 0:
+        fail(f"no pin {MOVED_PIN} in the LEF")
+    pin, count = re.subn(r"LAYER M\d+ ;", "LAYER M8 ;", text[start:end])
+    if count == 0:
+        fail(f"pin {MOVED_PIN} has no layer")
+    return text[:start] + pin + text[end:]
+
+
+def matching_brace(text, opening):
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    fail("unbalanced braces in the Liberty")
+
+
+def drop_arc(text):
+    pin = text.find(f'pin("{DROPPED_ARC_PIN}")')
+    if pin < 0:
+        fail(f"no pin {DROPPED_ARC_PIN} in the Liberty")
+    pin_end = matching_brace(text, text.index("{", pin))
+    timing = text.find("timing()", pin, pin_end)
+    if timing < 0:
+        fail(f"pin {DROPPED_ARC_PIN} has no timing group")
+    timing_end = matching_brace(text, text.index("{", timing))
+    line_start = text.rfind("\n", 0, timing) + 1
+    return text[:line_start] + text[timing_end + 2:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("views")
+    parser.add_argument("out")
+    arguments = parser.parse_args()
+    views = Path(arguments.views)
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    lef = views / f"{DESIGN}.lef"
+    if not lef.is_file():
+        fail(f"no LEF {lef}")
+    (out / lef.name).write_text(move_pin_to_m8(lef.read_text()))
+    print(f"break_views: {MOVED_PIN} moved to M8 in {out / lef.name}")
+
+    for corner in ("SS", "TT", "FF"):
+        liberty = views / f"{DESIGN}_{corner}.lib"
+        if not liberty.is_file():
+            fail(f"no Liberty {liberty}")
+        (out / liberty.name).write_text(drop_arc(liberty.read_text()))
+        print(f"break_views: the arc to {DROPPED_ARC_PIN} left out of {out / liberty.name}")
+
+        spef = views / f"{DESIGN}_{corner}.spef"
+        link = out / spef.name
+        if link.is_symlink() or link.exists():
+            link.unlink()
+        os.symlink(spef.resolve(), link)
+
+    link = out / f"{DESIGN}.v"
+    if link.is_symlink() or link.exists():
+        link.unlink()
+    os.symlink((views / link.name).resolve(), link)
+
+
+if __name__ == "__main__":
+    main()

@@ -82,7 +82,8 @@ GNU make and Python 3.
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | `build/flow/final.gds`, streamed with the seven-layer layer map, then checked for M8, M9, V7 and V8 shapes |
-| `make views` | LEF abstract, Liberty at SS, TT and FF (one session each), SPEF, netlist and SDC under `build/views/` |
+| `make views` | the hand-off views under `build/views/`, all from the final database: GDS, LEF abstract (checked for pins on the edge, supplies on the feed points and no layer above M7), Liberty at SS, TT and FF (one session each), SPEF, netlist with and without supplies, and standalone SDC for `func` and `shift` |
+| `make trial` | the views placed twice (R0 and MY) in a small chip with a routed net to a pin of each interface, and the Liberty model timed against the netlist at every corner; fails on a difference over 5 ps, a missing arc or a layer above M7. `make trial-broken` runs it on a copy with both faults and must fail (5 minutes each on four threads) |
 | `make picture` | `runs/route.png`, the routed layout drawn from the GDS |
 | `make check` | floorplan and scan rules on the placed database |
 | `make early` | `signoff run --early` on the placed database |
