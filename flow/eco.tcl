@@ -117,6 +117,51 @@ foreach inst $changed {
   }
 }
 
+# the router computes pin access only for the nets that it has to route, and
+# a net that it rips up later near the edits then has pins without an access
+# point (DRT-1231), which stops it. So every signal net whose pins span a
+# new or resized cell, widened by 2 um, loses its wires too. The clock nets
+# keep theirs.
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {2 * $dbu}]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set spanning 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} continue
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [expr {[tcl::mathfunc::max {*}$xs] + 2000}]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [expr {[tcl::mathfunc::max {*}$ys] + 2000}]
+  foreach box $boxes {
+    lassign $box box_low_x box_low_y box_high_x box_high_y
+    if {$low_x <= $box_high_x && $high_x >= $box_low_x && $low_y <= $box_high_y && $high_y >= $box_low_y} {
+      dict set touched [$net getName] $net
+      incr spanning
+      break
+    }
+  }
+}
+puts "eco: $spanning more nets span the edits"
+
 # a pin of an untouched net can lose its access point next to the edits
 # (DRT-1231), and the router then stops. The attempt writes such pins to a
 # file and fails, and the next attempt, which repeats the same edits, takes
