@@ -113,15 +113,9 @@ $(STAMPS)/route: | $(STAMPS)/grt
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
-# up to three attempts: one that stops on pins without access writes them
-# down, and the next takes their nets' wires off too
-ECO_BLOCKED := $(FLOW_DIR)/reports/6_eco_blocked_pins.txt
 $(STAMPS)/eco: | $(STAMPS)/route
-	rm -f $@ $(ECO_BLOCKED)
-	for attempt in 1 2 3; do \
-	  if $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_$$attempt.log; then break; fi; \
-	  if [ $$attempt = 3 ] || [ ! -s $(ECO_BLOCKED) ]; then exit 1; fi; \
-	done
+	rm -f $@
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 	echo $(eco_hash) > $@
 
 # fill, gds and the hand-off views

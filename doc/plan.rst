@@ -668,9 +668,11 @@ extracted from its wires and read into the slow and the fast corner. The
 eco stage repairs what routing leaves on those parasitics: slew, setup by
 sizing alone, and hold with an 8 ps margin (setup with 3 ps). It legalizes
 the new and resized cells among the others, which stay where they are,
-takes the wires off only the nets of those cells, and lets the router finish
-what is open. Every other net keeps its routing, the clock nets included,
-and the stage counts the clock nets whose wires changed. Sizing alone serves
+takes the wires off the nets of those cells and off every signal net whose
+pins span one of them (widened by 2 um), and lets the router finish what is
+open. The spanning nets are taken because the router's later iterations rip
+up nets near the edits. Every other net keeps its routing, the clock nets
+always, and the stage counts the clock nets whose wires changed. Sizing alone serves
 setup, because buffering needs global routes that reach every pin of a net,
 and a routed database read in a new session has them for only part of some
 nets (RSZ-0074). The router can stop on a pin of an untouched net that lost

@@ -68,12 +68,10 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
   return
 }
 
-# one incremental round on the routed database. Only the nets of the cells
-# that the repair adds or resizes lose their wires. Every other net, the
-# clock nets included, keeps its routing, and the router finishes what is
-# open. Setup is repaired by sizing alone, because buffering needs global
-# routes that reach every pin, and a routed database read in a new session
-# has them for only part of some nets (RSZ-0074).
+# one repair round on the routed database. Setup is repaired by sizing
+# alone, because buffering needs global routes that reach every pin, and a
+# routed database read in a new session has them for only part of some nets
+# (RSZ-0074).
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -107,7 +105,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# wires of the touched nets go, and the router lays them again
+# every wire goes, and the router lays the design again along the guides
+# of the routed database, of which only the changed cells' nets get new
+# ones. Rerouting only the changed nets stopped in five attempts (eco-3 and
+# the closing run), each time on a new pin of an untouched net without an
+# access point (DRT-1231), also with the nets spanning the edits and the
+# nets of the pins found before taken off.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -116,93 +119,18 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
-
-# the router computes pin access only for the nets that it has to route, and
-# a net that it rips up later near the edits then has pins without an access
-# point (DRT-1231), which stops it. So every signal net whose pins span a
-# new or resized cell, widened by 2 um, loses its wires too. The clock nets
-# keep theirs.
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {2 * $dbu}]
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set spanning 0
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-  if {[dict exists $touched [$net getName]]} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [$box xMin]
-    lappend ys [$box yMin]
-  }
-  if {[llength $xs] < 2} continue
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set high_x [expr {[tcl::mathfunc::max {*}$xs] + 2000}]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set high_y [expr {[tcl::mathfunc::max {*}$ys] + 2000}]
-  foreach box $boxes {
-    lassign $box box_low_x box_low_y box_high_x box_high_y
-    if {$low_x <= $box_high_x && $high_x >= $box_low_x && $low_y <= $box_high_y && $high_y >= $box_low_y} {
-      dict set touched [$net getName] $net
-      incr spanning
-      break
-    }
-  }
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "eco: $spanning more nets span the edits"
-
-# a pin of an untouched net can lose its access point next to the edits
-# (DRT-1231), and the router then stops. The attempt writes such pins to a
-# file and fails, and the next attempt, which repeats the same edits, takes
-# their nets' wires off as well.
-set blocked_file $flow_dir/reports/6_eco_blocked_pins.txt
-set blocked {}
-if {[file exists $blocked_file]} {
-  set stream [open $blocked_file]
-  set blocked [split [string trim [read $stream]] "\n"]
-  close $stream
-}
-foreach pin_name $blocked {
-  set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-  if {$inst eq "NULL"} { flow_error "no instance for the blocked pin $pin_name" }
-  set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { flow_error "no net on the blocked pin $pin_name" }
-  dict set touched [[$iterm getNet] getName] [$iterm getNet]
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets rerouted, [llength $blocked] pins without access in an earlier attempt"
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets with new guides, $cleared nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 set drc_report $reports/6_eco_drc.rpt
-set route_log $reports/6_eco_route.log
 set started [clock seconds]
-if {[catch {tee -file $route_log {detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1}} message]} {
-  set stream [open $route_log]
-  set text [read $stream]
-  close $stream
-  set found [lmap {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] { set pin_name }]
-  if {![llength $found]} {
-    flow_error "detailed routing of the eco round stopped: $message"
-  }
-  set stream [open $blocked_file a]
-  puts $stream [join [lsort -unique $found] "\n"]
-  close $stream
-  flow_error "detailed routing of the eco round stopped on [llength $found] pins without access, written to $blocked_file for the next attempt"
-}
+detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
 puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
 set violations [route_violations $drc_report]
 puts "eco: $violations routing violations"

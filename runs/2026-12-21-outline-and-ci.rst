@@ -80,7 +80,9 @@ minutes):
    * - early sign-off check
      - 3 min
 
-The aim of 20 minutes is not met. Global placement alone takes 18.8 minutes,
+A second clean clone, of commit ``34de13e`` with the eco stage and the views
+of the closing work, passed the same way in 1,879 s (31.3 minutes) beside the
+closing run's eco stage. The aim of 20 minutes is not met. Global placement alone takes 18.8 minutes,
 of which its two rounds of timing-driven repair took about 8. The old CI was
 not rerun at the same thread count, so the saving of the cut is not
 measured.

@@ -77,17 +77,18 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through legalized placement, then the floorplan and scan rules and sign-off's early constraint check (28 minutes in a clean clone on this machine) |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database (31 minutes for `NUM_THREADS=4 .ci/run` in a clean clone of `34de13e` with an empty home, beside the closing run on this machine; the aim is 20) |
 | `make signoff` | every stage to the GDS and the views, then the whole `signoff run` in both modes with the project's own checks beside it; several hours. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | `build/flow/final.gds`, streamed with the seven-layer layer map, then checked for M8, M9, V7 and V8 shapes |
 | `make views` | the hand-off views under `build/views/`, all from the final database: GDS, LEF abstract (checked for pins on the edge, supplies on the feed points and no layer above M7), Liberty at SS, TT and FF (one session each), SPEF, netlist with and without supplies, and standalone SDC for `func` and `shift` |
 | `make trial` | the views placed twice (R0 and MY) in a small chip with a routed net to a pin of each interface, and the Liberty model timed against the netlist at every corner; fails on a difference over 5 ps, a missing arc or a layer above M7. `make trial-broken` runs it on a copy with both faults and must fail (5 minutes each on four threads) |
-| `make picture` | `runs/route.png`, the routed layout drawn from the GDS |
-| `make check` | floorplan and scan rules on the placed database |
-| `make early` | `signoff run --early` on the placed database |
+| `make picture` | `runs/route.png`, the routed layout drawn from the final database, cells coloured by unit and the clock trees on top |
+| `make check` | floorplan and scan rules (frozen outline, utilization, macros, pins, supplies, constraints, chains) on the global placement |
+| `make early` | `signoff run --early` on the global placement |
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-gds-layers`, `check-clock-tree` | the project's own checks beside sign-off |
+| `make clock-paths` | the latest, earliest and latest undelayed sink of a clock at SS, stage by stage (`CHECK_DB`, `CHECK_SPEF`, `CHECK_CLOCK`) |
 | `make model-check` | self-check of the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
@@ -103,5 +104,5 @@ GNU make and Python 3.
 | `scripts/` | platform derivation and the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `tests/faults/` | deliberate faults that the testbench must catch |
-| `doc/` | implementation plan, interface specification, design review |
+| `doc/` | implementation plan, interface specification, integration notes for the chip, design review |
 | `runs/` | run table, run records and pictures |
