@@ -13,10 +13,11 @@ the egress clock at 800 MHz, asynchronous to it. The block is closed at SS
 interface specification, and its construction in the agg_combiner
 implementation plan.
 
-Layout figures are read from the final database of run eco-2, and sign-off
-figures come from run signoff-3 on that database. The block is not signed
-off. Hold at FF, the static drop on VSS and the core insertion delay at SS
-are open, and each is given below with its figure.
+Layout figures are read from the final database of the closing run (eco-4),
+and sign-off figures come from run signoff-4 on that database. The block is
+not signed off. The maximum slew at SS is missed on ten pins by at most
+3.4 ps, and the placement trial of the views misses its bound on one port,
+as the release notes in the README state.
 
 Outline
 =======
@@ -214,7 +215,7 @@ The static drop is judged at SS with ideal supplies at the feed points and
 rail. That limit is the block's share, and the drop of the chip's grid up to
 the feed points adds to it.
 
-.. list-table:: Static drop (signoff-3, estimate)
+.. list-table:: Static drop (signoff-4, estimate)
    :header-rows: 1
 
    * - Net
@@ -222,13 +223,13 @@ the feed points adds to it.
      - Worst point
      - Result
    * - VDD
-     - 2.13% (13.4 mV)
-     - ``clkbuf_leaf_5_u_ingress/head_clk`` at 8.694, 159.57 um
+     - 2.16% (13.6 mV)
+     - ``clkbuf_2_2_0_core_clk_regs`` at 137.97, 62.91 um
      - passes
    * - VSS
-     - 2.77% (17.4 mV)
-     - ``clkbuf_leaf_1_core_clk`` at 10.962, 99.36 um
-     - open
+     - 1.82% (11.5 mV)
+     - a cell of ``g_bank[0].u_bank/u_pipe`` at 10.962, 99.36 um
+     - passes
 
 Power
 =====
@@ -240,7 +241,7 @@ The SRAM figure is what the macro's Liberty and the 3 mW for each active
 macro in ``signoff/agg_combiner.limits.toml`` state, so it and the total are
 estimates.
 
-.. list-table:: Power at SS (signoff-3)
+.. list-table:: Power at SS (signoff-4)
    :header-rows: 1
 
    * - Group
@@ -248,13 +249,13 @@ estimates.
    * - SRAM macros (estimate)
      - 49.4 mW
    * - clock network
-     - 9.2 mW
+     - 8.1 mW
    * - flip-flops and latches
      - 6.9 mW
    * - other logic
-     - 6.6 mW
-   * - total (estimate), leakage 3.6 mW included
-     - 72.1 mW
+     - 6.5 mW
+   * - total (estimate), leakage 3.5 mW included
+     - 71.0 mW
 
 Clocks
 ======
@@ -284,12 +285,12 @@ as one tree from its pin, and the SRAM clock pins are balanced with the
 registers. Insertion delay is the latest arrival at any sink, measured from
 the clock pin, and skew is the spread between the earliest and the latest
 sink. Both count every sink, the SRAM clock pins included. The figures below
-come from ``make check-clock-tree`` on the extracted parasitics of eco-2,
+come from ``make check-clock-tree`` on the extracted parasitics of eco-4,
 without derates, and the chip balances its own sinks against them. The
 block's limit is 350 ps of insertion delay and 80 ps of skew for each clock
-at every corner, and ``core_clk`` at SS misses it.
+at every corner, and both clocks meet it.
 
-.. list-table:: Insertion delay and skew (eco-2)
+.. list-table:: Insertion delay and skew (eco-4)
    :header-rows: 1
 
    * - Clock
@@ -297,13 +298,13 @@ at every corner, and ``core_clk`` at SS misses it.
      - TT
      - FF
    * - ``core_clk``
-     - 406.5 ps, 62.3 ps
-     - 330.8 ps, 54.0 ps
-     - 291.5 ps, 52.2 ps
+     - 329.8 ps, 56.8 ps
+     - 265.2 ps, 44.6 ps
+     - 238.6 ps, 45.9 ps
    * - ``egress_clk``
-     - 216.6 ps, 35.3 ps
-     - 176.9 ps, 31.6 ps
-     - 157.5 ps, 30.8 ps
+     - 212.0 ps, 34.0 ps
+     - 172.6 ps, 30.4 ps
+     - 153.4 ps, 29.6 ps
 
 Port budgets
 ============
@@ -437,7 +438,7 @@ transparent while ``egress_clk`` is low. It holds the last egress bit for
 half a cycle and adds no shift cycle. The scan flip-flop (SDFH) has only an
 inverting output, so the data is inverted at every flip-flop along a chain,
 and the pattern tool must take the order and inversions from the netlist.
-The shift simulation of every chain passes on the final netlist of eco-2
+The shift simulation of every chain passes on the final netlist of eco-4
 (``make check-scan``).
 
 Seven-layer platform
@@ -534,8 +535,8 @@ on it is an estimate:
 - the static drop on both rails, whose SRAM currents come from the same
   stated power,
 - slack on paths into and out of the SRAMs, and so the worst core slacks of
-  signoff-3. These are +7.4 ps of setup at SS and the open hold miss at FF,
-  -13.0 ps on four SRAM data inputs (-21.8 ps in all) in both modes.
+  signoff-4 where an SRAM is on the path. The worst core setup (+14.9 ps at
+  SS) and hold (+7.8 ps at FF) of signoff-4 are between registers.
 
 The Liberty views of the block do not rest on the SRAM model, because every
 port meets a register next to its pin. The clock figures count the SRAM

@@ -667,20 +667,18 @@ Timing is judged once more on the routed database, with the parasitics
 extracted from its wires and read into the slow and the fast corner. The
 eco stage repairs what routing leaves on those parasitics: slew, setup by
 sizing alone, and hold with an 8 ps margin (setup with 3 ps). It legalizes
-the new and resized cells among the others, which stay where they are,
-takes the wires off the nets of those cells and off every signal net whose
-pins span one of them (widened by 2 um), and lets the router finish what is
-open. The spanning nets are taken because the router's later iterations rip
-up nets near the edits. Every other net keeps its routing, the clock nets
-always, and the stage counts the clock nets whose wires changed. Sizing alone serves
-setup, because buffering needs global routes that reach every pin of a net,
-and a routed database read in a new session has them for only part of some
-nets (RSZ-0074). The router can stop on a pin of an untouched net that lost
-its access point beside the edits (DRT-1231). The stage then writes the pin
-down and fails, and ``make`` runs it again, up to three times, taking the
-wires of those pins' nets off as well. The stage runs only on a miss
-(negative slack at the slow or the fast corner, or a slew over its limit),
-and without one it passes the database through unchanged.
+the new and resized cells among the others, which stay where they are, and
+gives the nets of those cells new global routes. Then every wire is taken
+off, and the router lays the design again along the guides of the routed
+database, so that each net, the clock nets too, follows the path it had.
+Sizing alone serves setup, because buffering needs global routes that reach
+every pin of a net, and a routed database read in a new session has them
+for only part of some nets (RSZ-0074). Rerouting only the changed nets was
+tried and stopped in every attempt on a pin of an untouched net without an
+access point (DRT-1231), as the record "SRAM-input hold and the eco stage"
+describes. The stage counts the clock nets whose wires changed, and it runs
+only on a miss (negative slack at the slow or the fast corner, or a slew
+over its limit). Without one it passes the database through unchanged.
 
 .. list-table::
    :header-rows: 1

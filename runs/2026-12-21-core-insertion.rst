@@ -96,3 +96,42 @@ On the placement of the fourth pass (run cts-5):
 The latest undelayed leaf is now a gated branch of the emission queues
 (``u_egress/g_emit[1].u_emit_queue/arrival_clk``), whose sinks spread along
 the south strip.
+
+Result
+======
+
+The closing run built the same tree (cts-6 repeats cts-5 round for round,
+with 664 delay buffers, against 1,252 in cts-4). On the extracted parasitics
+of eco-4 the project's check read::
+
+   check_clock_tree: SS core_clk   insertion  329.8 ps  earliest  273.0 ps  skew  56.8 ps
+   check_clock_tree: TT core_clk   insertion  265.2 ps  earliest  220.6 ps  skew  44.6 ps
+   check_clock_tree: FF core_clk   insertion  238.6 ps  earliest  192.7 ps  skew  45.9 ps
+   check_clock_tree: SS egress_clk insertion  212.0 ps  earliest  178.0 ps  skew  34.0 ps
+   check_clock_tree: PASS, insertion delay at most 350 ps and skew at most 80 ps for core_clk and egress_clk at SS, TT, FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cts-4, eco-2
+     - cts-6, eco-4
+   * - delay buffers in the tree
+     - 1,252
+     - 664
+   * - core insertion delay, SS
+     - 406.5 ps
+     - 329.8 ps
+   * - core skew, SS
+     - 62.3 ps
+     - 56.8 ps
+   * - core setup after the tree
+     - -33.3 ps
+     - +3.5 ps
+   * - cells after the tree
+     - 73,133
+     - 71,460
+
+The latest sink is still a gated branch, so a further cut needs the gate
+tree or the gated branches of the emission queues to be shorter.
+

@@ -76,7 +76,13 @@ The same analysis on the same database with the new points:
      - 2.07%
      - 1.89%
 
-These figures come from the analysis script that sign-off wrote for
-signoff-3, run by hand with other sources. The closing run reads the drop
-through sign-off itself. The SRAM power is the stated 3 mW a macro, so the
-drop is an estimate.
+The last row's figures come from the analysis script that sign-off wrote for
+signoff-3, run by hand with other sources. Sign-off itself read the drop of
+the closing run (signoff-4 on eco-4) at 2.16% on VDD (at
+``clkbuf_2_2_0_core_clk_regs``, 137.97, 62.91 um) and 1.82% on VSS, and the
+ir check passes::
+
+   PASS  ir           2 of 2 items passed, 1371 s
+           note: static, with ideal supplies: VDD at the 35 points of power.sources; VSS at the 35 points of power.sources
+
+The SRAM power is the stated 3 mW a macro, so the drop is an estimate.

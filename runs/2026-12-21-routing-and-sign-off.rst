@@ -123,7 +123,7 @@ them, the shift-mode hold misses on this database were the SRAM inputs at FF
 (the same as in ``func``) and the two shift hops at SS.
 
 Sign-off on the repaired database (signoff-2)
-============================================
+=============================================
 
 ``make signoff SIGNOFF_ARGS=--record`` then streamed the eco-1 database,
 wrote the views and ran the whole sign-off with the own checks beside it
@@ -174,7 +174,8 @@ database after its last extraction, which drops the router's patches, the
 trap that the route stage already avoids. Sign-off's routing check says so::
 
    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
- At 224.574, 10.143 um the
+
+At 224.574, 10.143 um the
 database's M2 wire reaches x = 224.571 um and the GDS's 224.577 um, where the
 DEF ends the path after a via with a point of zero extension. From commit
 ``50c617d`` on, the stage writes each round's database ahead of extraction.

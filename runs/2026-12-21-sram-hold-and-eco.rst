@@ -68,9 +68,58 @@ input of ``g_bank[3].u_bank/u_queue/occupancy[2]``. The closing run's first
 attempt stopped the same way on a scan enable pin of
 ``g_bank[0].u_bank/u_queue/g_entry[3].data[39]``.
 
-The router computes pin access only for the nets that it has to route, and
-its later iterations rip up nearby nets that it then cannot reach. So the
-stage now also takes the wires off every signal net whose pins span a new or
-resized cell, widened by 2 um, and keeps the attempts for what remains. On
-85 cells of eco-2 that criterion selects 13,531 of 74,708 nets. The clock
-nets still keep their wires.
+The stage then also took the wires off every signal net whose pins span a
+new or resized cell, widened by 2 um (3,607 nets in the closing run, and
+13,531 of 74,708 nets for the 85 cells of eco-2), on the view that the
+router computes pin access only for the nets that it routes and its later
+iterations rip up others nearby. The closing run's first attempt with it
+stopped on the same scan enable pin as before, and its second, with that
+pin's net taken off, on the scan input of ``occupancy[2]`` that eco-3 had
+met. The third attempt of eco-3 stopped on a scan input of
+``g_bank[1].u_bank/u_queue/g_entry[0].data[19]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets without wires
+     - Stopped on (DRT-1231)
+   * - eco-3, 1
+     - 169
+     - ``g_bank[1]...count_write_data[90]`` SE, iteration 0
+   * - eco-3, same session again
+     - 170
+     - 12,301 violations in iteration 0, stopped by hand
+   * - eco-3, padding of a site
+     - 169
+     - the same pin, iteration 0
+   * - eco-3, 2
+     - 170
+     - ``g_bank[3]...occupancy[2]`` SI, iteration 2
+   * - eco-3, 3
+     - 171
+     - ``g_bank[1]...g_entry[0].data[19]`` SI
+   * - closing run, 1
+     - 3,645 (spanning nets included)
+     - ``g_bank[0]...g_entry[3].data[39]`` SE, iteration 0
+   * - closing run, 2
+     - 3,646
+     - ``g_bank[3]...occupancy[2]`` SI, iteration 2
+
+Each attempt cost 20 to 60 minutes, and each found a new pin. The stage now
+takes every wire off after the repair and routes the design again along the
+guides of the routed database, of which only the changed cells' nets get new
+ones, so each net follows the path it had. This does not meet the aim that
+every net but the changed ones keeps its wires, and it stays open.
+
+Result
+======
+
+The closing run's global routing (grt-7) left the SRAM inputs at +30.0 ps,
+and routing (route-5) missed hold only at ``scan_in[7]`` into the first flop
+of its chain, by 4.8 ps. The eco stage (eco-4) inserted 19 hold buffers
+(repair to +8.4 ps) and rerouted every net along the kept guides without a
+violation. Hold in sign-off (signoff-4) passes in both modes at every
+corner, worst +7.8 ps at FF, and no SRAM input is among the worst paths.
+Every clock net's wires changed, so keeping the clock wires stays open.
+

@@ -291,3 +291,13 @@ Open and unchecked
   process corner.
 - The route check and the reach check of the trial were not seen to fail.
 - ``make signoff`` was not run on these views.
+
+Closing run
+===========
+
+The views of the closing run (eco-4) were written by ``make views`` inside
+its ``make signoff``. ``make trial`` on them placed and routed both blocks
+cleanly, and the model again read the late clock to output of
+``scan_out[11]`` early, by 6.4, 7.5 and 8.6 ps at SS, TT and FF, so the trial
+fails there. ``make trial-broken`` failed as it must, on the pin moved to
+M8. The record "Closing run" gives the lines.

@@ -2,10 +2,11 @@
 Runs
 ====
 
-Each row is one run of the flow on eight threads. Setup slack is at SS and
-hold at FF. Up to placement the clocks are ideal and the parasitics
-estimated; from the clock tree on the clocks are propagated, with estimated
-parasitics up to global routing and extracted ones after detailed routing.
+Each row is one run of the flow on eight threads, and the closing run
+(synth-3 to signoff-4) on ten. Setup slack is at SS and hold at FF. Up to
+placement the clocks are ideal and the parasitics estimated. From the clock
+tree on the clocks are propagated, with estimated parasitics up to global
+routing and extracted ones after detailed routing.
 The SRAM paths rest on the typical-only Liberty of the macro, so every slack
 here is an estimate.
 
@@ -277,6 +278,103 @@ here is an estimate.
      - not routed
      - 73,735
      - 12,572.0 um2
+   * - eco-3
+     - incremental repair on route-4 (3 sizings, 81 hold buffers, setup to
+       +4.3 ps and hold to +8.0 ps on the extraction), only the changed
+       nets rerouted; stopped in three attempts on DRT-1231
+     - not routed
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     -
+   * - synth-3
+     - synthesis of the closing run (``make signoff`` of ``5d102dc``, empty
+       build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 68,534 (19,611 flops)
+     - 9,951.4 um2
+   * - place-6
+     - placement, outline from its stated figures
+     - +40.1 ps
+     - +250.9 ps
+     - 0
+     - -0.8 ps core (1 endpoint), +15.7 ps egress
+     - not routed
+     - not routed
+     - 66,985
+     - 11,515.4 um2
+   * - cts-6
+     - clock tree, skew rounds on global routes (the same as cts-5)
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 71,460
+     - 12,355.9 um2
+   * - grt-7
+     - global routing, SRAM inputs repaired to +30.0 ps
+     - +0.9 ps
+     - +189.5 ps
+     - 0
+     - +9.8 ps core, +12.0 ps egress
+     - 0 (23.56%)
+     - not routed
+     - 72,261
+     - 12,439.2 um2
+   * - route-5
+     - detailed routing, 0 violations (53 minutes on ten threads)
+     - +7.3 ps
+     - +217.5 ps
+     - 0
+     - -4.8 ps core (1 endpoint, ``scan_in[7]``), +12.1 ps egress
+     - 0
+     - 0
+     - 72,261
+     - 12,439.2 um2
+   * - eco-4a, eco-4b
+     - incremental repair on route-5 (19 hold buffers, 38 nets, then 3,645
+       with the spanning nets), stopped twice on DRT-1231 (``4a06511``)
+     - not routed
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     -
+   * - eco-4
+     - repair on route-5 (19 hold buffers), then every net routed again
+       along the kept guides, 0 violations (53 minutes); flow of
+       ``fb908f3``
+     - +14.9 ps
+     - +213.6 ps
+     - 0
+     - +7.8 ps core, +11.7 ps egress
+     - 0
+     - 0
+     - 72,280
+     - 12,441.1 um2
+   * - signoff-4
+     - ``signoff run`` on eco-4 (28 passed, electrical failed on the slew
+       at SS, SIGNOFF FAIL); own checks pass but the placement trial
+     - +14.9 ps
+     - +227.7 ps
+     - 0
+     - +7.8 ps core, +11.7 ps egress at FF; +13.3 ps core at TT
+     - 0
+     - DRC and LVS pass
+     - 72,280
+     - 12,441.1 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -285,5 +383,8 @@ The records "Trial synthesis and the bank queue depth", "Placement on the
 designed floorplan", "Testbench, coverage and mutants", "Clock tree: from the
 stock tree to leaves", "Routing of the first pass", "Routing and the
 first whole sign-off", "Scan chains in clock tree order", "Power grid for the
-IR limit" and "Third pass: clock leaves and the eco stage" describe the runs
-that decided something.
+IR limit", "Third pass: clock leaves and the eco stage", "Core clock
+insertion delay", "Feed array for the VSS drop", "SRAM-input hold and the
+eco stage", "Frozen outline and CI through placement", "Hand-off views and
+placement trial", "Closing run" and "Release 1.0" describe the runs that
+decided something.

@@ -10,60 +10,79 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-2, drawn from the GDS by `make picture`: M3 green,
-M4 red, M5 amber, M6 violet, M7 cyan. The power straps on M5 to M7 cover most
-of the picture. The macro row of four bank tiles runs across the middle (each
-a mirrored key/sum macro and a count macro facing across a 14.4 um channel),
-with the bank queues north of it, ingress on the west edge and egress along
-the south and east. The fakeram macros have no layout in the kit, so only the
-wires over them show.
+Routed layout of run eco-4, drawn from the final database by `make picture`.
+Cells are coloured by unit: ingress blue, bank queues violet, bank pipelines
+green, egress orange, and the egress output stage on the egress clock
+yellow. The eight SRAM macros are outlined in a row across the middle, each
+bank a mirrored key/sum macro and a count macro facing across a 14.4 um
+channel. The `core_clk` tree is drawn in black and the `egress_clk` tree in
+red, heavy where a net carries an eighth or more of its clock's sinks. Leaf
+clock nets and power straps are left out.
 
-**Status: not signed off.** The RTL is frozen at commit `823dfb6`, with the
-outline fixed at a die of 257.904 x 173.340 um (44,705.1 um2) and a core of
-253.584 x 169.020 um (42,860.8 um2). The fourth pass (flow of `b08d31b`) was
-built from synthesis on an empty build, routed on M2 to M7 without violations, repaired
-on its extracted parasitics (eco-2), streamed to GDS and run through the
-whole `signoff run` in both modes (run signoff-3). Every check passes except
-two that remain open, slack (hold at FF, -13.0 ps on four SRAM data inputs)
-and ir (2.77% on VSS against 2.5%). Routing, DRC, LVS, clocks and electrical
-pass for the first time, and the project's own clock tree check finds the core insertion delay at SS at
-406.5 ps against 350 ps. The verdict of that run was SIGNOFF FAIL only
-because `signoff/pending` still held rows for the checks that the fourth pass
-closed, since removed. Every miss stands in `signoff/pending` with its figure.
+## Release 1.0
+
+Release 1.0 is the flow of commit `b1da682`, built by one closing
+`make signoff` in a clean clone with an empty build (runs synth-3 to eco-4
+and signoff-4, record "Closing run"). **It is not signed off.** Sign-off
+(signoff 1.6d) passed 28 checks and failed one, electrical: the maximum slew
+at SS is 323.4 ps against 320 ps on ten pins of the bank 0 queue. The
+verdict printed was SIGNOFF FAIL, because that miss was not yet listed in
+`signoff/pending`, where it now stands with its figure. `signoff run
+--release` on the same build is recorded in the record "Release 1.0".
+
+Closed in this release: hold at FF (worst +7.8 ps, where the fourth pass
+missed by 13.0 ps), the static drop on VSS (1.82%, from 2.77%) with the feed
+points paired 4 um apart, the core insertion delay at SS (329.8 ps, from
+406.5 ps) with the skew rounds on global routes, and the outline held at its
+frozen figures.
+
+Open:
+
+- electrical, the slew at SS on ten pins (signoff-4),
+- the placement trial of the views, where the Liberty model reads the late
+  clock to output of `scan_out[11]` up to 8.6 ps early against a 5 ps bound,
+- the eco stage, which reroutes every net along the kept guides, because
+  rerouting only the changed nets stopped in five attempts on pins without
+  an access point (DRT-1231), so the clock wires are not kept,
+- CI takes 31 minutes against an aim of 20.
 
 ## Targets and measured results
 
 SRAM paths rest on the macro's typical-only Liberty, so every timing figure
 that includes one is an estimate. Timing is at SS with 5% OCV (10% on the
-SRAMs) and the specification's uncertainty, hold at FF, SS and TT.
+SRAMs) and the specification's uncertainty, hold at FF, SS and TT. Every
+figure is from the closing run (runs synth-3 to eco-4 and signoff-4) unless
+the table names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock setup WNS (SS) | 0 | +7.4 ps; `shift` at least +4.62 ns | signoff-3 on eco-2 |
-| egress clock setup WNS (SS) | 0 | +224.1 ps | signoff-3 |
-| hold WNS, every mode and corner | 0 | -13.0 ps at FF on 4 SRAM data inputs (-21.8 ps in all), the same in `shift`; +7.7 ps at TT, +23.2 ps at SS | signoff-3 |
-| routing | no violation | 0 from the router (route-4 at iteration 5, eco-2); routing check passes | signoff-3 |
-| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 94 of 468 windows, as the check draws them) | signoff-3 |
-| static IR drop | at most 2.5% per rail | 2.13% VDD, 2.77% VSS | signoff-3 |
-| clock pin slew (TT) | at most 60 ps | 51.3 ps; clocks check passes | signoff-3 |
-| port buffers, slew (SS) | a buffer at each port; 320 ps | electrical check passes | signoff-3 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 406.5 ps, 62.3 ps at SS; 330.8 ps, 54.0 ps at TT; 291.5 ps, 52.2 ps at FF. Egress 216.6 ps, 35.3 ps at SS; 176.9 ps, 31.6 ps at TT; 157.5 ps, 30.8 ps at FF | own check on the SPEF of eco-2 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-3 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-3 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-3 |
-| line and branch coverage | at least 90% | 100%, 100% | signoff-3 |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-3 |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 73,488 without taps and fill | signoff-3 on eco-2 |
-| utilization at floorplan | 50% | 50.0% (core 253.6 x 169.0 um) | synth-2 |
-| SLVT share | at most 35% | 18.6% of 73,488 cells (17.2% with fill) | own check on eco-2 |
-| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of `8871eb7` |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-2 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-2 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-2 |
-| global routing overflow | none before detailed routing | 0 (23.64% of the resources used) | grt-5 |
+| core clock setup WNS (SS) | 0 | +14.9 ps; `shift` at least +4.61 ns | signoff-4 |
+| egress clock setup WNS (SS) | 0 | +227.7 ps | signoff-4 |
+| hold WNS, every mode and corner | 0 | +7.8 ps at FF, +13.3 ps at TT, +25.0 ps at SS (core); egress +11.7 ps at FF | signoff-4 |
+| routing | no violation | 0 from the router (route-5, eco-4); routing check passes | signoff-4 |
+| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 94 of 468 windows, as the check draws them) | signoff-4 |
+| static IR drop | at most 2.5% per rail | 2.16% VDD, 1.82% VSS | signoff-4 |
+| clock pin slew | at most 60 ps | 45.7 ps; clocks check passes | signoff-4 |
+| slew, capacitance (SS) | Liberty limits (320 ps) | **323.4 ps on 10 pins**, capacitance passes | signoff-4 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 329.8 ps, 56.8 ps at SS; 265.2 ps, 44.6 ps at TT; 238.6 ps, 45.9 ps at FF. Egress 212.0 ps, 34.0 ps at SS; 172.6 ps, 30.4 ps at TT; 153.4 ps, 29.6 ps at FF | own check on the SPEF of eco-4 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-4 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-4 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-4 |
+| line and branch coverage | at least 90% | 100%, 100% | signoff-4 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-4 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 72,280 without taps and fill | signoff-4 on eco-4 |
+| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-4 |
+| utilization at floorplan | 50% | 49.97% of the frozen core | floorplan of the closing run |
+| SLVT share | at most 35% | 18.1% of 72,280 cells (16.9% with fill) | own check on eco-4 |
+| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of the closing run |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-4 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-4 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-4 |
+| global routing overflow | none before detailed routing | 0 (23.56% of the resources used) | grt-7 |
+| placement trial of the views | model within 5 ps of the netlist | all ports within 0.4 ps but `scan_out[11]`, **6.4, 7.5, 8.6 ps** at SS, TT, FF | `make trial` on the views of eco-4 |
 
-Power at SS on the sustained workload is 72.1 mW, of which 49.4 mW is the
-SRAMs' stated figure, so it is an estimate (signoff-3).
+Power at SS on the sustained workload is 71.0 mW, of which 49.4 mW is the
+SRAMs' stated figure, so it is an estimate (signoff-4).
 
 ## Building
 
