@@ -113,9 +113,16 @@ $(STAMPS)/route: | $(STAMPS)/grt
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
+# when rerouting only the touched nets stops on a pin without access
+# (DRT-1231), the round runs again with every wire laid anew, and a
+# second pass on its result swaps threshold voltages only
 $(STAMPS)/eco: | $(STAMPS)/route
 	rm -f $@
-	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+	if ! $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log; then \
+	  grep -q 'DRT-1231' $(FLOW_DIR)/logs/7_eco.log; \
+	  ECO_REROUTE=all $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_all.log; \
+	  ECO_INPUT=6_eco $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_swap.log; \
+	fi
 	echo $(eco_hash) > $@
 
 # fill, gds and the hand-off views

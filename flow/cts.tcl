@@ -615,11 +615,14 @@ dict for {index chain} [lsort -integer -stride 2 -index 0 $scan_chains] {
     lappend reordered {*}$order {*}$latch
   }
 
-  # the scan_out buffer goes beside the new last flop
+  # the scan_out buffer stands at its port. Beside the last flop it drove
+  # the wire to the port, which the timing model reads up to 8.6 ps early.
   set buffer [$tail getInst]
   set output [$buffer getFirstOutput]
-  if {$output ne "NULL" && [$output getNet] eq [[$block findBTerm scan_out\[$index\]] getNet]} {
-    $buffer setLocation {*}[[lindex $reordered end] getLocation]
+  set port [$block findBTerm scan_out\[$index\]]
+  if {$output ne "NULL" && [$output getNet] eq [$port getNet]} {
+    set box [$port getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $buffer setPlacementStatus PLACED
   }
   set after [scan_wire $reordered]

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $flow_dir/6_route.odb
+# the first pass repairs the routed database. A second pass on its own
+# result (ECO_INPUT=6_eco) only swaps threshold voltages, which keeps every
+# wire, after a round that had to lay the whole design again.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+read_db $flow_dir/$input.odb
 set block [ord::get_db_block]
 
 read_timing {slow SS fast FF}
@@ -31,6 +36,10 @@ proc worst_slack_ps {side corner} {
   return $worst
 }
 
+proc worst_hold_ps {} {
+  return [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
+}
+
 proc route_violations {report} {
   if {![file exists $report]} { return 0 }
   set stream [open $report]
@@ -39,123 +48,271 @@ proc route_violations {report} {
   return $count
 }
 
-# shapes of every clock net, to show that the round leaves them alone
-proc clock_wires {} {
+# shapes of every net, to show which ones the round changed
+proc net_wires {} {
   set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    dict set shapes [$net getName] [list [$wire getLength] [$wire getBBox]]
+    dict set shapes [$net getName] [list [$net getSigType] [$wire getLength] [$wire getBBox]]
   }
   return $shapes
 }
 
+# threshold-voltage swaps. The R, L and SL cells of one function and size
+# differ only in their implant layers, so a swap keeps the pins and every
+# wire where they are.
+proc vt_variant {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master -> stem current] || $current eq $flavor} {
+    return ""
+  }
+  if {![llength [get_lib_cells -quiet */$stem$flavor]]} { return "" }
+  return $stem$flavor
+}
+
+proc swap_cell {inst cell} {
+  global swaps
+  lappend swaps [list [$inst getName] [[$inst getMaster] getName] $cell]
+  replace_cell [$inst getName] $cell
+}
+
+proc driver_inst {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "NULL" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm ne "NULL"} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# slew: the driver of each pin over the limit less the margin takes the
+# fastest threshold voltage
+proc swap_for_slew {margin} {
+  global flow_dir
+  # a design limit under the library's 320 ps finds the pins within the
+  # margin. The one left behind is far above every library limit, since
+  # ports have none of their own.
+  set_max_transition [expr {320 - $margin}] [current_design]
+  set report $flow_dir/reports/6_eco_slew_candidates.txt
+  report_check_types -max_slew -violators -digits 2 > $report
+  set_max_transition 10000 [current_design]
+  set stream [open $report]
+  set drivers [dict create]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [expr {[get_property $pin direction] eq "output" ? [$iterm getInst] : [driver_inst $pin]}]
+    if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+  }
+  close $stream
+  set count 0
+  dict for {name inst} $drivers {
+    set cell [vt_variant $inst SL]
+    if {$cell eq ""} continue
+    swap_cell $inst $cell
+    incr count
+  }
+  return $count
+}
+
+# hold: walk back from each endpoint along the pins with its slack, and
+# give the cells on the way the slowest threshold voltage while the setup
+# slack through them stays above the guard
+proc swap_for_hold {margin setup_guard} {
+  set count 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_full_name [$end pin]]
+  }
+  if {![info exists endpoints]} { return 0 }
+  foreach name $endpoints {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} continue
+    set pin $endpoint
+    for {set depth 0} {$depth < 32} {incr depth} {
+      if {[get_property $endpoint slack_min] >= $margin} break
+      set inst [driver_inst $pin]
+      if {$inst eq "NULL"} break
+      set cell [vt_variant $inst R]
+      if {$cell ne ""} {
+        set before [[$inst getMaster] getName]
+        swap_cell $inst $cell
+        set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        set worst [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+        if {$worst < $setup_guard} {
+          replace_cell [$inst getName] $before
+          global swaps
+          set swaps [lrange $swaps 0 end-1]
+        } else {
+          incr count
+        }
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+      set clocked 0
+      foreach input $inputs {
+        if {[get_property $input is_clock]} { set clocked 1 }
+      }
+      if {$clocked} break
+      set next ""
+      foreach input $inputs {
+        if {[get_property $input is_clock]} continue
+        set slack [get_property $input slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$next eq "" || $slack < $next_slack} {
+          set next $input
+          set next_slack $slack
+        }
+      }
+      if {$next eq ""} break
+      set pin $next
+    }
+  }
+  return $count
+}
+
+proc report_swaps {file} {
+  global swaps
+  set stream [open $file w]
+  foreach swap $swaps { puts $stream [join $swap "  "] }
+  close $stream
+}
+
 set reports $flow_dir/reports
-read_routed_parasitics $flow_dir/6_route.spef
+set spef $flow_dir/$input.spef
+read_routed_parasitics $spef
 report_stage_summary 6_eco_0
 
 set setup_worst [worst_slack_ps max slow]
-set hold_worst [tcl::mathfunc::min [worst_slack_ps min slow] [worst_slack_ps min fast]]
+set hold_worst [worst_hold_ps]
 set slew_misses [sta::max_slew_violation_count]
-puts [format "eco: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
-  $setup_worst $hold_worst $slew_misses]
+puts [format "eco: read %s, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+  $input $setup_worst $hold_worst $slew_misses]
 
-# without a miss the routed database passes through as it was read
-if {$setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
-  file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
-  file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
-  puts "eco: no miss, copied $flow_dir/6_route.odb to $flow_dir/6_eco.odb"
-  return
-}
-
-# one repair round on the routed database. Setup is repaired by sizing
-# alone, because buffering needs global routes that reach every pin, and a
-# routed database read in a new session has them for only part of some nets
-# (RSZ-0074).
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set clock_before [clock_wires]
-
-set hold_margin 8
+# margins against sign-off, which read the flow's extraction within
+# 0.1 ps on hold and 1 % on slew in the closing run before. Laying every
+# wire anew moved hold by 0.6 ps there, so that round keeps 8 ps.
+set hold_margin [expr {$reroute_all ? 8 : 2}]
 set setup_margin 3
-global_route -start_incremental
-if {$slew_misses > 0} {
-  repair_design -slew_margin 0 -cap_margin 0
-}
-if {$setup_worst < 0} {
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -max_utilization 75
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+set slew_margin 6
+set setup_guard 30
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# swaps first, since they change no wire
+set swaps {}
+set slew_swaps [swap_for_slew $slew_margin]
+if {[worst_slack_ps max slow] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+}
+set hold_swaps [swap_for_hold $hold_margin $setup_guard]
+report_swaps $reports/6_eco_swaps.txt
+puts "eco: [llength $swaps] threshold-voltage swaps ($slew_swaps for slew, $hold_swaps for hold), listed in $reports/6_eco_swaps.txt"
+
+set setup_worst [worst_slack_ps max slow]
+set hold_worst [worst_hold_ps]
+puts [format "eco: after the swaps, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+  $setup_worst $hold_worst [sta::max_slew_violation_count]]
+
+if {($setup_worst >= 0 && $hold_worst >= 0) || $input ne "6_route"} {
+  write_stage 6_eco
+  if {$spef ne "$flow_dir/6_eco.spef"} { file copy -force $spef $flow_dir/6_eco.spef }
+  puts "eco: no wire changed"
+  set rerouted 0
+} else {
+  # cells are added only for what the swaps left. Setup is repaired by
+  # sizing alone, because buffering needs global routes that reach every
+  # pin, and a routed database read in a new session has them for only
+  # part of some nets (RSZ-0074).
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  set wires_before [net_wires]
 
-# every wire goes, and the router lays the design again along the guides
-# of the routed database, of which only the changed cells' nets get new
-# ones. Rerouting only the changed nets stopped in five attempts (eco-3 and
-# the closing run), each time on a new pin of an untouched net without an
-# access point (DRT-1231), also with the nets spanning the edits and the
-# nets of the pins found before taken off.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  global_route -start_incremental
+  if {$setup_worst < 0} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -max_utilization 75
   }
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets with new guides, $cleared nets routed again"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 
-set drc_report $reports/6_eco_drc.rpt
-set started [clock seconds]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
-puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
-set violations [route_violations $drc_report]
-puts "eco: $violations routing violations"
-if {$violations > 0} {
-  write_stage 6_eco_failed
-  flow_error "routing after the eco round ends with $violations violations (see $drc_report)"
-}
-if {![design_is_routed]} {
-  flow_error "nets are left unrouted after the eco round"
-}
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      lappend changed $inst
+    } elseif {[regsub {_(R|L|SL)$} [dict get $masters $name] {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-set clock_after [clock_wires]
-set moved 0
-dict for {name shape} $clock_before {
-  if {![dict exists $clock_after $name] || [dict get $clock_after $name] ne $shape} { incr moved }
-}
-puts "eco: $moved of [dict size $clock_before] clock nets changed their wires"
+  # only the nets on the added and resized cells lose their wires, unless
+  # the first attempt stopped on a pin without access (DRT-1231). Then
+  # every wire goes, and the router lays the design again along the
+  # guides of the routed database.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  set cleared 0
+  foreach net [expr {$reroute_all ? [$block getNets] : [dict values $touched]}] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets on them, wires taken off $cleared more nets"
+  global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# the database is written ahead of extraction, which drops the router's
-# patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire ends
-# and broke V1 enclosure at 17,170 places.
-write_stage 6_eco
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_eco.spef
-read_routed_parasitics $flow_dir/6_eco.spef
+  set drc_report $reports/6_eco_drc.rpt
+  set started [clock seconds]
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
+  puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
+  set violations [route_violations $drc_report]
+  puts "eco: $violations routing violations"
+  if {$violations > 0} {
+    write_stage 6_eco_failed
+    flow_error "routing after the eco round ends with $violations violations (see $drc_report)"
+  }
+  if {![design_is_routed]} {
+    flow_error "nets are left unrouted after the eco round"
+  }
+
+  set wires_after [net_wires]
+  set moved 0
+  set clock_moved 0
+  set clock_nets 0
+  dict for {name shape} $wires_before {
+    set clock [expr {[lindex $shape 0] eq "CLOCK"}]
+    incr clock_nets $clock
+    if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $shape} {
+      incr moved
+      incr clock_moved $clock
+    }
+  }
+  puts "eco: $moved of [dict size $wires_before] routed nets changed their wires, $clock_moved of $clock_nets clock nets"
+
+  # the database is written ahead of extraction, which drops the router's
+  # patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire
+  # ends and broke V1 enclosure at 17,170 places.
+  write_stage 6_eco
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/6_eco.spef
+  read_routed_parasitics $flow_dir/6_eco.spef
+  set rerouted 1
+}
 
 check_placement -verbose
 report_stage_summary 6_eco
@@ -163,6 +320,11 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_eco_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_electrical.txt
-if {[worst_slack_ps max slow] < 0 || [worst_slack_ps min slow] < 0 || [worst_slack_ps min fast] < 0} {
-  puts "eco: timing is still missed after the round (see $reports/6_eco_setup.txt and 6_eco_hold.txt)"
+set setup_worst [worst_slack_ps max slow]
+set hold_worst [worst_hold_ps]
+set slew_misses [sta::max_slew_violation_count]
+puts [format "eco: result, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+  $setup_worst $hold_worst $slew_misses]
+if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
+  puts "eco: timing is still missed after the round (see $reports/6_eco_setup.txt, 6_eco_hold.txt and 6_eco_electrical.txt)"
 }
