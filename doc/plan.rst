@@ -603,8 +603,7 @@ at the median, 15.5 ps at the 95th percentile and 18.5 ps at worst. The
 global routing stage therefore repairs hold with 20 ps more uncertainty on
 the SRAM clock pins than the 8 ps of the constraints, on top of its 10 ps
 margin, so that those inputs leave global routing at least 30 ps above the
-limit. The eco stage then repairs what routing still misses with an 8 ps
-margin and reroutes only the nets it touched.
+limit. The eco stage then repairs what routing still misses.
 
 Scan
 ====
@@ -665,20 +664,28 @@ can break spacing to the wires.
 
 Timing is judged once more on the routed database, with the parasitics
 extracted from its wires and read into the slow and the fast corner. The
-eco stage repairs what routing leaves on those parasitics: slew, setup by
-sizing alone, and hold with an 8 ps margin (setup with 3 ps). It legalizes
-the new and resized cells among the others, which stay where they are, and
-gives the nets of those cells new global routes. Then every wire is taken
-off, and the router lays the design again along the guides of the routed
-database, so that each net, the clock nets too, follows the path it had.
-Sizing alone serves setup, because buffering needs global routes that reach
-every pin of a net, and a routed database read in a new session has them
-for only part of some nets (RSZ-0074). Rerouting only the changed nets was
-tried and stopped in every attempt on a pin of an untouched net without an
-access point (DRT-1231), as the record "SRAM-input hold and the eco stage"
-describes. The stage counts the clock nets whose wires changed, and it runs
-only on a miss (negative slack at the slow or the fast corner, or a slew
-over its limit). Without one it passes the database through unchanged.
+eco stage repairs what routing leaves on those parasitics, negative slack
+at the slow or the fast corner and slew within 6 ps of its limit. It first
+swaps threshold voltages, which changes no
+wire, because the R, L and SL cells of one function and size differ only in
+their implant layers. The driver of each pin within 6 ps of the slew limit
+takes SL, setup is repaired by swaps alone, and the cells on a path under
+the 2 ps hold margin take R while the setup slack through them stays above
+30 ps. When the swaps clear every miss, no wire changes.
+
+Only what the swaps leave gets new cells: hold buffers, and sizing for
+setup. Sizing alone serves setup, because buffering needs global routes
+that reach every pin of a net, and a routed database read in a new session
+has them for only part of some nets (RSZ-0074). The new and resized cells
+are legalized among the others, which stay where they are. Their nets lose
+their wires, and so do the nets whose wires join a pin away from its access
+points, since the router stops on those on a routed database (DRT-1231).
+``flow/eco_pin_joins.py`` finds them, about 2,000 of 73,000 nets. The router
+then completes only the nets without wires. Should it stop all the same,
+the stage runs once more with every wire taken off and an 8 ps hold margin,
+the router lays the design anew along the guides of the routed database,
+and a second pass on that result swaps threshold voltages only. The stage
+counts the nets, and the clock nets among them, whose wires changed.
 
 .. list-table::
    :header-rows: 1

@@ -255,9 +255,11 @@ if {($setup_worst >= 0 && $hold_worst >= 0) || $input ne "6_route"} {
     $inst setPlacementStatus PLACED
   }
 
-  # only the nets on the added and resized cells lose their wires, unless
-  # the first attempt stopped on a pin without access (DRT-1231). Then
-  # every wire goes, and the router lays the design again along the
+  # the nets on the added and resized cells lose their wires, and so do
+  # the nets that join a pin away from its access points, which the router
+  # cannot take up on a routed database (DRT-1231), as found by
+  # eco_pin_joins.py. When the router stops all the same, the round runs
+  # again, every wire goes, and the router lays the design anew along the
   # guides of the routed database.
   set touched [dict create]
   foreach inst $changed {
@@ -267,13 +269,29 @@ if {($setup_worst >= 0 && $hold_worst >= 0) || $input ne "6_route"} {
       dict set touched [$net getName] $net
     }
   }
+  set joins_file $reports/6_eco_pin_joins.txt
+  if {!$reroute_all && ![file exists $joins_file]} {
+    flow_error "$joins_file is missing, run flow/eco_pin_joins.py on the routed database first"
+  }
+  set joined {}
+  if {!$reroute_all} {
+    set stream [open $joins_file]
+    foreach line [split [string trim [read $stream]] \n] {
+      set name [lindex [split $line] 0]
+      if {$name eq ""} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { flow_error "net $name of $joins_file is not in the database" }
+      lappend joined $net
+    }
+    close $stream
+  }
   set cleared 0
-  foreach net [expr {$reroute_all ? [$block getNets] : [dict values $touched]}] {
+  foreach net [expr {$reroute_all ? [$block getNets] : [concat [dict values $touched] $joined]}] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets on them, wires taken off $cleared more nets"
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets on them, [llength $joined] nets joining pins away from access, wires taken off $cleared nets"
   global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
   set drc_report $reports/6_eco_drc.rpt
