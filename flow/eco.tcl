@@ -54,7 +54,9 @@ proc net_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    dict set shapes [$net getName] [list [$net getSigType] [$wire getLength] [$wire getBBox]]
+    set box [$wire getBBox]
+    dict set shapes [$net getName] [list [$net getSigType] [$wire getLength] [$wire length] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $shapes
 }
