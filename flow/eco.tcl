@@ -48,15 +48,14 @@ proc route_violations {report} {
   return $count
 }
 
-# shapes of every net, to show which ones the round changed
+# size of every net's wire encoding, to show which ones the round changed.
+# The length and the bounding box of a wire reach Tcl only as pointers.
 proc net_wires {} {
   set shapes [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    set box [$wire getBBox]
-    dict set shapes [$net getName] [list [$net getSigType] [$wire getLength] [$wire length] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict set shapes [$net getName] [list [$net getSigType] [$wire length] [$wire count]]
   }
   return $shapes
 }
