@@ -673,11 +673,11 @@ takes SL, setup is repaired by swaps alone, and the cells on a path under
 the 2 ps hold margin take R while the setup slack through them stays above
 30 ps. When the swaps clear every miss, no wire changes.
 
-Only what the swaps leave gets new cells: hold buffers, and sizing for
-setup. Sizing alone serves setup, because buffering needs global routes
+Only hold misses that the swaps leave get new cells, hold buffers. Setup
+takes no new cells at this stage, because buffering needs global routes
 that reach every pin of a net, and a routed database read in a new session
-has them for only part of some nets (RSZ-0074). The new and resized cells
-are legalized among the others, which stay where they are. Their nets lose
+has them for only part of some nets (RSZ-0074). The new cells are legalized
+among the others, which stay where they are. Their nets lose
 their wires, and so do the nets whose wires join a pin away from its access
 points, since the router stops on those on a routed database (DRT-1231).
 ``flow/eco_pin_joins.py`` finds them, about 2,000 of 73,000 nets. The router

@@ -120,6 +120,61 @@ proc swap_for_slew {margin} {
   return $count
 }
 
+# setup: walk back from each endpoint along the pins with its slack, and
+# give the cells on the way the fastest threshold voltage while the hold
+# slack through them stays above the margin. repair_timing with only its
+# threshold-voltage move stopped on a segmentation fault on route-6.
+proc swap_for_setup {margin hold_margin} {
+  set count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend endpoints [get_full_name [$end pin]]
+  }
+  if {![info exists endpoints]} { return 0 }
+  foreach name $endpoints {
+    set endpoint [get_pins -quiet $name]
+    if {$endpoint eq ""} continue
+    set pin $endpoint
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {[get_property $endpoint slack_max] >= $margin} break
+      set inst [driver_inst $pin]
+      if {$inst eq "NULL"} break
+      set cell [vt_variant $inst SL]
+      if {$cell ne ""} {
+        set before [[$inst getMaster] getName]
+        set outputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        set hold_before [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_min }]]
+        swap_cell $inst $cell
+        set worst [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_min }]]
+        if {$worst < $hold_margin && $worst < $hold_before} {
+          replace_cell [$inst getName] $before
+          global swaps
+          set swaps [lrange $swaps 0 end-1]
+        } else {
+          incr count
+        }
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+      set clocked 0
+      foreach input $inputs {
+        if {[get_property $input is_clock]} { set clocked 1 }
+      }
+      if {$clocked} break
+      set next ""
+      foreach input $inputs {
+        set slack [get_property $input slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$next eq "" || $slack < $next_slack} {
+          set next $input
+          set next_slack $slack
+        }
+      }
+      if {$next eq ""} break
+      set pin $next
+    }
+  }
+  return $count
+}
+
 # hold: walk back from each endpoint along the pins with its slack, and
 # give the cells on the way the slowest threshold voltage while the setup
 # slack through them stays above the guard
@@ -203,28 +258,30 @@ set setup_guard 30
 # swaps first, since they change no wire
 set swaps {}
 set slew_swaps [swap_for_slew $slew_margin]
-if {[worst_slack_ps max slow] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+set setup_swaps 0
+for {set round 0} {$round < 3 && [worst_slack_ps max slow] < $setup_margin} {incr round} {
+  incr setup_swaps [swap_for_setup $setup_margin $hold_margin]
 }
 set hold_swaps [swap_for_hold $hold_margin $setup_guard]
 report_swaps $reports/6_eco_swaps.txt
-puts "eco: [llength $swaps] threshold-voltage swaps ($slew_swaps for slew, $hold_swaps for hold), listed in $reports/6_eco_swaps.txt"
+puts "eco: [llength $swaps] threshold-voltage swaps ($slew_swaps for slew, $setup_swaps for setup, $hold_swaps for hold), listed in $reports/6_eco_swaps.txt"
 
 set setup_worst [worst_slack_ps max slow]
 set hold_worst [worst_hold_ps]
 puts [format "eco: after the swaps, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
   $setup_worst $hold_worst [sta::max_slew_violation_count]]
 
-if {($setup_worst >= 0 && $hold_worst >= 0) || $input ne "6_route"} {
+if {$hold_worst >= 0 || $input ne "6_route"} {
   write_stage 6_eco
   if {$spef ne "$flow_dir/6_eco.spef"} { file copy -force $spef $flow_dir/6_eco.spef }
   puts "eco: no wire changed"
   set rerouted 0
 } else {
-  # cells are added only for what the swaps left. Setup is repaired by
-  # sizing alone, because buffering needs global routes that reach every
-  # pin, and a routed database read in a new session has them for only
-  # part of some nets (RSZ-0074).
+  # cells are added only for what the swaps left: hold buffers. Setup
+  # takes no cells here, because buffering needs global routes that reach
+  # every pin, which a routed database read in a new session has for only
+  # part of some nets (RSZ-0074), and repair_timing stopped on a
+  # segmentation fault on route-6.
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -232,9 +289,6 @@ if {($setup_worst >= 0 && $hold_worst >= 0) || $input ne "6_route"} {
   set wires_before [net_wires]
 
   global_route -start_incremental
-  if {$setup_worst < 0} {
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -max_utilization 75
-  }
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 
   set changed {}
