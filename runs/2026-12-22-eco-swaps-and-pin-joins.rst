@@ -70,11 +70,26 @@ access points. On route-5 that is 2,010 nets, 6 of them clock nets, with
    eco_pin_joins: 11183 joins of wires and pins, 2010 nets join 2669 pins away from their access points
 
 These nets now lose their wires beside the nets of the new and resized
-cells. Run eco-5j repeated eco-5 with them and passed the iteration at which
-every earlier attempt had stopped::
+cells. Run eco-5j repeated eco-5 with them. The router passed the iteration
+at which every earlier attempt had stopped and ended clean after 58
+minutes on five threads (3,504 s), where eco-4's full reroute took 53
+minutes on ten::
 
    eco: 1 cells added or resized, 2 nets on them, 2010 nets joining pins away from access, wires taken off 2010 nets
    [INFO DRT-0199]   Number of violations = 8645.
+   eco: 0 routing violations
+   eco: result, worst setup slack 8.5 ps, worst hold slack 3.9 ps, 0 slew misses
+
+The size of each net's wire encoding, compared between route-5 and eco-5j,
+changed on 1,421 of 73,561 nets. 1,179 of them are nets of the list, and
+242 are neighbours that the router took up to clear its violations, among
+them 173 clock nets (179 of 1,935 clock nets changed in all). The router
+has no setting that keeps a routed net out of its repair. Nets whose
+encoding kept its size are counted as unchanged. The stage's own count of
+changed wires was wrong until then: it compared the wire's length and
+bounding box, which reach Tcl only as pointers, so eco-4's figure of 1,935
+changed clock nets (true there, since every wire was laid again) was not
+a measurement.
 
 If the router stops all the same, the stage runs again with every wire
 taken off and an 8 ps hold margin, as eco-4 did, and a second pass on that
