@@ -2,8 +2,9 @@
 Runs
 ====
 
-Each row is one run of the flow on eight threads, and the closing run
-(synth-3 to signoff-4) on ten. Setup slack is at SS and hold at FF. Up to
+Each row is one run of the flow on eight threads, and the closing runs
+(synth-3 to signoff-4, synth-4 to signoff-5) on ten. The eco-4s and eco-5
+runs took four or five. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -375,6 +376,125 @@ here is an estimate.
      - DRC and LVS pass
      - 72,280
      - 12,441.1 um2
+
+   * - eco-4s
+     - second pass on eco-4, threshold-voltage swaps only (one driver to
+       SL)
+     - +14.9 ps
+     -
+     - 0
+     - +7.8 ps core
+     - 0
+     - 0, no wire changed
+     - 72,280
+     - 12,441.1 um2
+   * - eco-5
+     - repair on route-5 with a 2 ps hold margin (1 hold buffer), only its
+       nets rerouted; stopped on DRT-1231
+     - not routed
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     -
+   * - eco-5n, eco-5m
+     - as eco-5 with the router's ``-no_pin_access`` (assertion) and
+       ``-min_access_points 8`` (DRT-1231 on the same pin)
+     - not routed
+     -
+     -
+     -
+     -
+     - stopped
+     -
+     -
+   * - eco-5j
+     - as eco-5, with the 2,010 nets that join pins away from their access
+       points rerouted too (58 minutes on five threads)
+     - +8.5 ps
+     -
+     - 0
+     - +3.9 ps core
+     - 0
+     - 0
+     - 72,281
+     -
+   * - cts-7
+     - clock tree on place-6 with the scan_out buffers at their ports
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 71,468
+     - 12,357.7 um2
+   * - synth-4, place-7
+     - second closing run (``make signoff`` of ``b7b3aac``, empty build),
+       both databases byte-identical to synth-3 and place-6
+     - +40.1 ps
+     - +250.9 ps
+     - 0
+     - -0.8 ps core (1 endpoint), +15.7 ps egress
+     - not routed
+     - not routed
+     - 66,985
+     - 11,515.4 um2
+   * - cts-8
+     - clock tree, the same as cts-7
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 71,468
+     - 12,357.7 um2
+   * - grt-8
+     - global routing
+     - +2.1 ps
+     - +189.5 ps
+     - 0
+     - +9.8 ps core, +12.4 ps egress
+     - 0 (23.60%)
+     - not routed
+     - 72,294
+     - 12,443.1 um2
+   * - route-6
+     - detailed routing, 0 violations (44 minutes on ten threads)
+     - -9.2 ps (23 endpoints)
+     - +217.6 ps
+     - -112.0 ps
+     - -1.8 ps core (1 endpoint), +12.4 ps egress
+     - 0
+     - 0
+     - 72,294
+     - 12,443.1 um2
+   * - eco-6a
+     - repair on route-6, ``repair_timing`` with only its threshold-voltage
+       move (``2259182``); segmentation fault, twice
+     - stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-6
+     - repair on route-6 (``2c76cb2``): 4 swaps to SL for setup, 1 hold
+       buffer, 1,995 nets rerouted (30 minutes); 1,413 nets and 178 clock
+       nets changed their wires
+     - +6.5 ps
+     - +218.5 ps
+     - 0
+     - +4.1 ps core, +12.4 ps egress
+     - 0
+     - 0
+     - 72,295
+     - 12,443.2 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
