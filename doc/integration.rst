@@ -13,11 +13,11 @@ the egress clock at 800 MHz, asynchronous to it. The block is closed at SS
 interface specification, and its construction in the agg_combiner
 implementation plan.
 
-Layout figures are read from the final database of the closing run (eco-4),
-and sign-off figures come from run signoff-4 on that database. The block is
-not signed off. The maximum slew at SS is missed on ten pins by at most
-3.4 ps, and the placement trial of the views misses its bound on one port,
-as the release notes in the README state.
+Layout figures are read from the final database of the closing run (runs
+synth-4, place-7, cts-8, grt-8, route-6 and eco-6), and sign-off figures come
+from run signoff-5 on eco-6. The block is signed off. Sign-off gave SIGNOFF
+PASS with 29 checks passed, and the placement trial of the views of eco-6
+passes.
 
 Outline
 =======
@@ -87,8 +87,13 @@ Each signal pin is a rectangle at the outline, 0.200 um deep and 0.024 um
 wide, on M4 along the west and east edges and on M5 along the north edge.
 The south edge has no pin. Positions are pin centres in R0, along y on the
 side edges and along x on the north edge, read from the final database of
-eco-2. Each data port meets a BUFx4 before any other cell, each scan port a
-BUFx2, and each clock pin a BUFx24.
+eco-6. Each data port has a BUFx4, each ``scan_in`` and ``scan_out`` port a
+BUFx2 (a BUFx3 on ``scan_in[6]``, ``scan_in[9:8]``, ``scan_out[1]``,
+``scan_out[4]`` and ``scan_out[9]``), and each clock pin a BUFx24. The buffer
+of every ``scan_out`` port is placed at the port, in the top row of the core
+directly below its pin. Hold repair has put a delay cell (HB4xp67) between
+the pin and the buffer on 248 ``in_data`` ports and on five ``scan_in``
+ports. The reserved bits ``in_data[254:248]`` reach no cell.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +220,7 @@ The static drop is judged at SS with ideal supplies at the feed points and
 rail. That limit is the block's share, and the drop of the chip's grid up to
 the feed points adds to it.
 
-.. list-table:: Static drop (signoff-4, estimate)
+.. list-table:: Static drop (signoff-5, estimate)
    :header-rows: 1
 
    * - Net
@@ -223,12 +228,12 @@ the feed points adds to it.
      - Worst point
      - Result
    * - VDD
-     - 2.16% (13.6 mV)
+     - 2.15% (13.6 mV)
      - ``clkbuf_2_2_0_core_clk_regs`` at 137.97, 62.91 um
      - passes
    * - VSS
-     - 1.82% (11.5 mV)
-     - a cell of ``g_bank[0].u_bank/u_pipe`` at 10.962, 99.36 um
+     - 1.83% (11.5 mV)
+     - ``clkbuf_leaf_1_core_clk`` at 10.962, 99.36 um
      - passes
 
 Power
@@ -241,7 +246,7 @@ The SRAM figure is what the macro's Liberty and the 3 mW for each active
 macro in ``signoff/agg_combiner.limits.toml`` state, so it and the total are
 estimates.
 
-.. list-table:: Power at SS (signoff-4)
+.. list-table:: Power at SS (signoff-5)
    :header-rows: 1
 
    * - Group
@@ -285,12 +290,12 @@ as one tree from its pin, and the SRAM clock pins are balanced with the
 registers. Insertion delay is the latest arrival at any sink, measured from
 the clock pin, and skew is the spread between the earliest and the latest
 sink. Both count every sink, the SRAM clock pins included. The figures below
-come from ``make check-clock-tree`` on the extracted parasitics of eco-4,
+come from ``make check-clock-tree`` on the extracted parasitics of eco-6,
 without derates, and the chip balances its own sinks against them. The
 block's limit is 350 ps of insertion delay and 80 ps of skew for each clock
 at every corner, and both clocks meet it.
 
-.. list-table:: Insertion delay and skew (eco-4)
+.. list-table:: Insertion delay and skew (eco-6)
    :header-rows: 1
 
    * - Clock
@@ -298,13 +303,13 @@ at every corner, and both clocks meet it.
      - TT
      - FF
    * - ``core_clk``
-     - 329.8 ps, 56.8 ps
-     - 265.2 ps, 44.6 ps
-     - 238.6 ps, 45.9 ps
+     - 331.0 ps, 58.8 ps
+     - 267.9 ps, 45.3 ps
+     - 240.8 ps, 45.3 ps
    * - ``egress_clk``
-     - 212.0 ps, 34.0 ps
-     - 172.6 ps, 30.4 ps
-     - 153.4 ps, 29.6 ps
+     - 212.9 ps, 34.1 ps
+     - 173.4 ps, 30.5 ps
+     - 154.2 ps, 29.7 ps
 
 Port budgets
 ============
@@ -438,7 +443,7 @@ transparent while ``egress_clk`` is low. It holds the last egress bit for
 half a cycle and adds no shift cycle. The scan flip-flop (SDFH) has only an
 inverting output, so the data is inverted at every flip-flop along a chain,
 and the pattern tool must take the order and inversions from the netlist.
-The shift simulation of every chain passes on the final netlist of eco-4
+The shift simulation of every chain passes on the final netlist of eco-6
 (``make check-scan``).
 
 Seven-layer platform
@@ -524,6 +529,16 @@ replaces them.
      - ``agg_combiner_func.sdc``, ``agg_combiner_shift.sdc``
      - ``sdc``
 
+``make trial`` places the views of eco-6 twice in a small chip, once in R0
+and once in MY, routes nets from the chip edge to ``in_data[0]``,
+``out_data[0]`` and ``core_clk`` of each instance, and times the Liberty
+model against the netlist at every corner. It passes. Every late
+clock-to-output arc of the model is within 0.4 ps of the netlist at SS, TT
+and FF, and the setup and hold figures of the inputs agree. The model has no
+early clock-to-output arc, so the trial lists the early output arrivals as
+not bounded. The model's figure for them is 7.8 to 19.1 ps later than the
+netlist's, which a chip-level hold check on an output must allow for.
+
 Estimates
 =========
 
@@ -535,10 +550,12 @@ on it is an estimate:
 - the static drop on both rails, whose SRAM currents come from the same
   stated power,
 - slack on paths into and out of the SRAMs, and so the worst core slacks of
-  signoff-4 where an SRAM is on the path. The worst core setup (+14.9 ps at
-  SS) and hold (+7.8 ps at FF) of signoff-4 are between registers.
+  signoff-5 where an SRAM is on the path. The worst core setup (+6.5 ps at
+  SS) and hold (+4.1 ps at FF) of signoff-5 are between registers.
 
-The Liberty views of the block do not rest on the SRAM model, because every
-port meets a register next to its pin. The clock figures count the SRAM
+The Liberty views of the block do not rest on the SRAM model, because the
+path from every input port ends at a register of the ingress unit (for
+example ``u_ingress/skid_data[0]`` for ``in_data[0]``) and every output port
+is driven from a register of the egress output stage, with no SRAM between. The clock figures count the SRAM
 clock pins as sinks, but the earliest and latest sinks at every corner are
 registers.

@@ -1,10 +1,10 @@
-===========
-Release 1.0
-===========
+========================
+Release 1.0, first build
+========================
 
-Release 1.0 is the closing run's build: the flow of commit ``b1da682``
-(record "Closing run"), its final database of eco-4, the GDS and the views
-that ``make views`` wrote from that database. ``signoff run
+The first build of release 1.0 was the closing run's build: the flow of
+commit ``b1da682`` (record "Closing run"), its final database of eco-4, the
+GDS and the views that ``make views`` wrote from that database. ``signoff run
 signoff/agg_combiner.toml --release -j 12 --out build/signoff/release`` ran on
 the same build after signoff-4, in 35 minutes, with ``signoff/pending``
 still holding only the ``clock_tree`` row of the fourth pass::
@@ -14,7 +14,8 @@ still holding only the ``clock_tree`` row of the fourth pass::
            fail hold_slack_ns: 0.007773, recorded as -0.012982 (within 0.0182)
    SIGNOFF FAIL agg_combiner (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels
 
-Release 1.0 is not signed off. The electrical failure is the slew at SS of
+That build is not signed off, and release 1.0 was built again from the
+second closing run (record "Release 1.0"). The electrical failure is the slew at SS of
 signoff-4. The record check compared the figures with the clone's
 ``runs/signoff.csv``, which still held those of signoff-3, because the new
 figures of signoff-4 were committed only after this run. Every other figure

@@ -495,6 +495,17 @@ here is an estimate.
      - 0
      - 72,295
      - 12,443.2 um2
+   * - signoff-5
+     - ``signoff run`` on eco-6, SIGNOFF PASS (29 passed); own checks and
+       the placement trial pass
+     - +6.5 ps
+     - +233.3 ps
+     - 0
+     - +4.1 ps core, +12.4 ps egress at FF; +14.4 ps core at TT
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -506,5 +517,6 @@ first whole sign-off", "Scan chains in clock tree order", "Power grid for the
 IR limit", "Third pass: clock leaves and the eco stage", "Core clock
 insertion delay", "Feed array for the VSS drop", "SRAM-input hold and the
 eco stage", "Frozen outline and CI through placement", "Hand-off views and
-placement trial", "Closing run" and "Release 1.0" describe the runs that
-decided something.
+placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
+threshold-voltage swaps and pin joins", "Second closing run" and "Release
+1.0" describe the runs that decided something.

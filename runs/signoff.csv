@@ -2,16 +2,16 @@ name,figure,value
 agg_combiner,bench_bank_rate,0.5
 agg_combiner,bench_hot_rate,1
 agg_combiner,bench_uniform_rate,0.9965
-agg_combiner,cell_area_um2,12441.1
+agg_combiner,cell_area_um2,12443.2
 agg_combiner,core_area_um2,42860.8
 agg_combiner,die_area_um2,44705.1
 agg_combiner,excepted_endpoints,26168
 agg_combiner,exceptions,14
-agg_combiner,hold_slack_ns,0.007773
+agg_combiner,hold_slack_ns,0.004111
 agg_combiner,max_delays_ns,12.159
 agg_combiner,period_ns,0.909
-agg_combiner,power_mw,70.9628
-agg_combiner,setup_slack_ns,0.014943
+agg_combiner,power_mw,71.0004
+agg_combiner,setup_slack_ns,0.006543
 agg_combiner,synth_cells,68526
 agg_combiner,timed_endpoints,81179
-agg_combiner,wire_length_um,693594
+agg_combiner,wire_length_um,694717
