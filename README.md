@@ -26,18 +26,19 @@ clone with an empty build (runs synth-4 to eco-6 and signoff-5, record
 "Second closing run"). **It is signed off:** sign-off (signoff 1.6d) gave
 SIGNOFF PASS with 29 checks passed, and the project's own checks and the
 placement trial of the views pass. `signoff run --release` on the same
-build is recorded in the record "Release 1.0". The run started at
-`b7b3aac` and was continued at `2c76cb2` after the eco stage had stopped on
-a fault of `repair_timing`. The stages up to routing have the same input
-hashes at both commits, and later commits change only records and
-documents.
+build also gave SIGNOFF PASS, with 30 checks passed (record "Release 1.0").
+The run started at `b7b3aac` and was continued at `2c76cb2` after the eco
+stage had stopped on a fault of `repair_timing`. The stages up to routing
+have the same input hashes at both commits. Later commits change only
+`signoff/pending` (up to `58c2aa7`), records and documents.
 
 Closed in this release: the slew at SS (worst 289.2 ps, where ten pins of
 the first build were over 320 ps), the placement trial (`scan_out[11]`
 within 0.4 ps, from 8.6 ps), and the eco stage's full reroute. The eco
 stage now swaps threshold voltages first, which changes no wire, and
 reroutes only the nets of new cells and the nets that join a pin away from
-its access points (1,995 nets, of which the router changed 1,413). The
+its access points (1,995 nets lost their wires in eco-6, and the wires of
+1,413 nets came out changed). The
 first build of this release, at `b1da682`, was not signed off (record
 "Release 1.0, first build").
 
