@@ -35,7 +35,7 @@ place_hash := $(call hash,flow/common.tcl flow/place.tcl scripts/draw_layout.py 
 cts_hash := $(call hash,flow/common.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
 grt_hash := $(call hash,flow/common.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
 route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
-eco_hash := $(call hash,flow/common.tcl flow/eco.tcl flow/eco_pin_joins.py constraints/func.sdc,$(route_hash))
+eco_hash := $(call hash,flow/common.tcl flow/eco.tcl constraints/func.sdc,$(route_hash))
 
 .PHONY: FORCE
 FORCE:
@@ -113,18 +113,9 @@ $(STAMPS)/route: | $(STAMPS)/grt
 	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
-# when rerouting only the touched nets stops on a pin without access
-# (DRT-1231), the round runs again with every wire laid anew, and a
-# second pass on its result swaps threshold voltages only
 $(STAMPS)/eco: | $(STAMPS)/route
 	rm -f $@
-	$(OPENROAD) -python -exit flow/eco_pin_joins.py $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/reports/6_eco_pin_joins.txt \
-	  2>&1 | tee $(FLOW_DIR)/logs/7_eco_pin_joins.log
-	if ! $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log; then \
-	  grep -q 'DRT-1231' $(FLOW_DIR)/logs/7_eco.log; \
-	  ECO_REROUTE=all $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_all.log; \
-	  ECO_INPUT=6_eco $(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_swap.log; \
-	fi
+	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 	echo $(eco_hash) > $@
 
 # fill, gds and the hand-off views

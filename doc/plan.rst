@@ -677,15 +677,18 @@ Only hold misses that the swaps leave get new cells, hold buffers. Setup
 takes no new cells at this stage, because buffering needs global routes
 that reach every pin of a net, and a routed database read in a new session
 has them for only part of some nets (RSZ-0074). The new cells are legalized
-among the others, which stay where they are. Their nets lose
-their wires, and so do the nets whose wires join a pin away from its access
-points, since the router stops on those on a routed database (DRT-1231).
-``flow/eco_pin_joins.py`` finds them, about 2,000 of 73,000 nets. The router
-then completes only the nets without wires. Should it stop all the same,
-the stage runs once more with every wire taken off and an 8 ps hold margin,
-the router lays the design anew along the guides of the routed database,
-and a second pass on that result swaps threshold voltages only. The stage
-counts the nets, and the clock nets among them, whose wires changed.
+among the others, which stay where they are, and only the nets on them
+lose their wires. Every other routed net, the clock nets included, is held
+while the router completes the open nets. Its wire is detached and kept,
+and its segments, vias and patches stand in as special wiring, which the
+router neither rips up nor lays again. After routing the special wiring
+is removed and each kept wire is attached to its net again. The stage
+fails if the wire of any net outside the touched ones has changed. Without
+this the router takes up neighbours and clock wires on a routed database,
+and it stops on nets whose wires join a pin away from its access points
+(DRT-1231). The held nets lose their global routes, which nothing after
+this stage reads. Note that held wiring carries no non-default rule, so a
+new wire keeps only the layer's own spacing to a clock net's wires.
 
 .. list-table::
    :header-rows: 1

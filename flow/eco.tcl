@@ -1,11 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# the first pass repairs the routed database. A second pass on its own
-# result (ECO_INPUT=6_eco) only swaps threshold voltages, which keeps every
-# wire, after a round that had to lay the whole design again.
-set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
-read_db $flow_dir/$input.odb
+read_db $flow_dir/6_route.odb
 set block [ord::get_db_block]
 
 read_timing {slow SS fast FF}
@@ -58,6 +53,133 @@ proc net_wires {} {
     dict set shapes [$net getName] [list [$net getSigType] [$wire length] [$wire count]]
   }
   return $shapes
+}
+
+# the last point and layer ahead of an entry of a wire's encoding, as the
+# database's own decoder finds them
+proc previous_point {wire index} {
+  set tech [ord::get_db_tech]
+  set x ""
+  set y ""
+  set layer ""
+  while {$index >= 0} {
+    set opcode [$wire getOpcode $index]
+    set operand [$wire getData $index]
+    switch -- [expr {$opcode & 0x1f}] {
+      0 - 1 {
+        if {$layer eq ""} { set layer [odb::dbTechLayer_getTechLayer $tech $operand] }
+      }
+      2 {
+        set index $operand
+        continue
+      }
+      4 {
+        if {$x eq ""} { set x $operand }
+      }
+      5 {
+        if {$y eq ""} { set y $operand }
+      }
+      7 - 8 {
+        if {$layer eq ""} {
+          if {($opcode & 0x1f) == 7} {
+            set via [odb::dbVia_getVia [ord::get_db_block] $operand]
+          } else {
+            set via [odb::dbTechVia_getTechVia $tech $operand]
+          }
+          set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+        }
+      }
+    }
+    if {$x ne "" && $y ne "" && $layer ne ""} break
+    incr index -1
+  }
+  return [list $x $y $layer]
+}
+
+# every routed net outside the given ones is held as special wiring while
+# the router works, since on a routed database the router otherwise rips
+# up and lays again neighbours and clock wires, and stops on a net that
+# joins a pin away from its access points (DRT-1231). Each net's wire is
+# detached and kept, and comes back unchanged in release_wires. Its global
+# routes go, since the router reads the guides of special nets too and
+# stopped on them (DRT-0229).
+proc hold_wires {open_nets} {
+  set block [ord::get_db_block]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[dict exists $open_nets [$net getName]]} continue
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+
+    # segments and vias
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set box [$via getBBox]
+          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+      }
+    }
+
+    # the router's patches, which the path iterator leaves out. A patch is
+    # stored as four offsets from the point ahead of it.
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+      if {([$wire getOpcode $index] & 0x1f) != 14} continue
+      lassign [previous_point $wire $index] x y layer
+      set offsets [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
+      lassign $offsets dx0 dy0 dx1 dy1
+      odb::dbSBox_create $swire $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+        [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}] NONE
+    }
+
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire
+  }
+  return $held
+}
+
+# the router's record of pin access, cleared for every cell. A swapped or
+# added cell has none, and the router stopped with a segmentation fault
+# while writing access points for such a mix (in dbITerm::setAccessPoint).
+# It then finds the access points of every cell again.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  set last -1
+  foreach inst [$block getInsts] {
+    set last [expr {max($last, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set index 0} {$index <= $last} {incr index} { $mpin clearPinAccess $index }
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+}
+
+proc release_wires {held} {
+  foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+  }
 }
 
 # threshold-voltage swaps. The R, L and SL cells of one function and size
@@ -237,20 +359,19 @@ proc report_swaps {file} {
 }
 
 set reports $flow_dir/reports
-set spef $flow_dir/$input.spef
+set spef $flow_dir/6_route.spef
 read_routed_parasitics $spef
 report_stage_summary 6_eco_0
 
 set setup_worst [worst_slack_ps max slow]
 set hold_worst [worst_hold_ps]
 set slew_misses [sta::max_slew_violation_count]
-puts [format "eco: read %s, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
-  $input $setup_worst $hold_worst $slew_misses]
+puts [format "eco: read 6_route, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
+  $setup_worst $hold_worst $slew_misses]
 
 # margins against sign-off, which read the flow's extraction within
-# 0.1 ps on hold and 1 % on slew in the closing run before. Laying every
-# wire anew moved hold by 0.6 ps there, so that round keeps 8 ps.
-set hold_margin [expr {$reroute_all ? 8 : 2}]
+# 0.1 ps on hold and 1 % on slew in the closing run before
+set hold_margin 2
 set setup_margin 3
 set slew_margin 6
 set setup_guard 30
@@ -271,9 +392,9 @@ set hold_worst [worst_hold_ps]
 puts [format "eco: after the swaps, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
   $setup_worst $hold_worst [sta::max_slew_violation_count]]
 
-if {$hold_worst >= 0 || $input ne "6_route"} {
+if {$hold_worst >= 0} {
   write_stage 6_eco
-  if {$spef ne "$flow_dir/6_eco.spef"} { file copy -force $spef $flow_dir/6_eco.spef }
+  file copy -force $spef $flow_dir/6_eco.spef
   puts "eco: no wire changed"
   set rerouted 0
 } else {
@@ -310,12 +431,7 @@ if {$hold_worst >= 0 || $input ne "6_route"} {
     $inst setPlacementStatus PLACED
   }
 
-  # the nets on the added and resized cells lose their wires, and so do
-  # the nets that join a pin away from its access points, which the router
-  # cannot take up on a routed database (DRT-1231), as found by
-  # eco_pin_joins.py. When the router stops all the same, the round runs
-  # again, every wire goes, and the router lays the design anew along the
-  # guides of the routed database.
+  # only the nets on the added and resized cells lose their wires
   set touched [dict create]
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -324,35 +440,26 @@ if {$hold_worst >= 0 || $input ne "6_route"} {
       dict set touched [$net getName] $net
     }
   }
-  set joins_file $reports/6_eco_pin_joins.txt
-  if {!$reroute_all && ![file exists $joins_file]} {
-    flow_error "$joins_file is missing, run flow/eco_pin_joins.py on the routed database first"
-  }
-  set joined {}
-  if {!$reroute_all} {
-    set stream [open $joins_file]
-    foreach line [split [string trim [read $stream]] \n] {
-      set name [lindex [split $line] 0]
-      if {$name eq ""} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { flow_error "net $name of $joins_file is not in the database" }
-      lappend joined $net
-    }
-    close $stream
-  }
   set cleared 0
-  foreach net [expr {$reroute_all ? [$block getNets] : [concat [dict values $touched] $joined]}] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  dict for {name net} $touched {
+    if {[$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets on them, [llength $joined] nets joining pins away from access, wires taken off $cleared nets"
+  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets on them, wires taken off $cleared nets"
   global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+  set started [clock seconds]
+  set held [hold_wires $touched]
+  clear_access_points
+  puts "eco: [expr {[llength $held] / 2}] routed nets held as special wiring in [expr {[clock seconds] - $started}] s"
 
   set drc_report $reports/6_eco_drc.rpt
   set started [clock seconds]
   detailed_route -output_drc $drc_report -droute_end_iter 64 -save_guide_updates -verbose 1
   puts "eco: detailed routing took [expr {[clock seconds] - $started}] s"
+  release_wires $held
+
   set violations [route_violations $drc_report]
   puts "eco: $violations routing violations"
   if {$violations > 0} {
@@ -363,19 +470,27 @@ if {$hold_worst >= 0 || $input ne "6_route"} {
     flow_error "nets are left unrouted after the eco round"
   }
 
+  # every net outside the touched ones must keep its wire exactly
   set wires_after [net_wires]
-  set moved 0
+  set moved {}
+  set untouched 0
   set clock_moved 0
   set clock_nets 0
   dict for {name shape} $wires_before {
     set clock [expr {[lindex $shape 0] eq "CLOCK"}]
     incr clock_nets $clock
+    if {[dict exists $touched $name]} continue
+    incr untouched
     if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $shape} {
-      incr moved
+      lappend moved $name
       incr clock_moved $clock
     }
   }
-  puts "eco: $moved of [dict size $wires_before] routed nets changed their wires, $clock_moved of $clock_nets clock nets"
+  puts "eco: [llength $moved] of the $untouched untouched routed nets changed their wires, $clock_moved of $clock_nets clock nets"
+  if {[llength $moved]} {
+    write_stage 6_eco_failed
+    flow_error "the eco round changed wires that it did not touch, on [llength $moved] nets such as [lrange $moved 0 4]"
+  }
 
   # the database is written ahead of extraction, which drops the router's
   # patches. Written after it, the GDS of eco-1 lost 6 nm at 11 M2 wire
