@@ -686,9 +686,10 @@ is removed and each kept wire is attached to its net again. The stage
 fails if the wire of any net outside the touched ones has changed. Without
 this the router takes up neighbours and clock wires on a routed database,
 and it stops on nets whose wires join a pin away from its access points
-(DRT-1231). The held nets lose their global routes, which nothing after
-this stage reads. Note that held wiring carries no non-default rule, so a
-new wire keeps only the layer's own spacing to a clock net's wires.
+(DRT-1231). Special wiring carries no non-default rule, so the metal of a
+held clock net with the doubled-spacing rule is widened by the spacing
+that the rule adds, and new wires keep the clock's spacing. The held nets
+lose their global routes, which nothing after this stage reads.
 
 .. list-table::
    :header-rows: 1

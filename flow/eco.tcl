@@ -115,6 +115,20 @@ proc hold_wires {open_nets} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
 
+    # special wiring has no rule of its own, so the metal of a clock net
+    # with a spacing rule is widened by what the rule adds to the layer's
+    # spacing. New wires then keep the clock's doubled spacing.
+    set rule [$net getNonDefaultRule]
+    set widening {}
+    if {$rule ne "NULL"} {
+      foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        dict set widening [$layer getName] [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+      }
+    }
+
     # segments and vias
     $paths begin $wire
     while {[$paths getNextPath $path]} {
@@ -124,9 +138,21 @@ proc hold_wires {open_nets} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
           set box [$via getBBox]
-          odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+          set x [expr {[$shape xMin] - [$box xMin]}]
+          set y [expr {[$shape yMin] - [$box yMin]}]
+          odb::dbSBox_create $swire $via $x $y NONE
+          foreach metal [$via getBoxes] {
+            set layer [$metal getTechLayer]
+            if {![dict exists $widening [$layer getName]]} continue
+            set grow [dict get $widening [$layer getName]]
+            odb::dbSBox_create $swire $layer [expr {$x + [$metal xMin] - $grow}] [expr {$y + [$metal yMin] - $grow}] \
+              [expr {$x + [$metal xMax] + $grow}] [expr {$y + [$metal yMax] + $grow}] NONE
+          }
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          set layer [$shape getTechLayer]
+          set grow [expr {[dict exists $widening [$layer getName]] ? [dict get $widening [$layer getName]] : 0}]
+          odb::dbSBox_create $swire $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+            [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
         }
       }
     }
@@ -139,8 +165,9 @@ proc hold_wires {open_nets} {
       lassign [previous_point $wire $index] x y layer
       set offsets [lmap step {0 1 2 3} { $wire getData [expr {$index + $step}] }]
       lassign $offsets dx0 dy0 dx1 dy1
-      odb::dbSBox_create $swire $layer [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
-        [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}] NONE
+      set grow [expr {[dict exists $widening [$layer getName]] ? [dict get $widening [$layer getName]] : 0}]
+      odb::dbSBox_create $swire $layer [expr {$x + min($dx0, $dx1) - $grow}] [expr {$y + min($dy0, $dy1) - $grow}] \
+        [expr {$x + max($dx0, $dx1) + $grow}] [expr {$y + max($dy0, $dy1) + $grow}] NONE
     }
 
     $wire detach
