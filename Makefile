@@ -219,4 +219,4 @@ trial-broken: views
 .PHONY: ci
 ci: model-check
 	$(MAKE) --no-print-directory -j2 function gpl
-	$(MAKE) --no-print-directory check early
+	$(MAKE) --no-print-directory -j2 check early
