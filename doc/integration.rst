@@ -13,11 +13,12 @@ the egress clock at 800 MHz, asynchronous to it. The block is closed at SS
 interface specification, and its construction in the agg_combiner
 implementation plan.
 
-Layout figures are read from the final database of the closing run (runs
-synth-4, place-7, cts-8, grt-8, route-6 and eco-6), and sign-off figures come
-from run signoff-5 on eco-6. The block is signed off. Sign-off gave SIGNOFF
-PASS with 29 checks passed, and the placement trial of the views of eco-6
-passes.
+Sign-off, clock, scan and trial figures come from the third closing run
+(runs synth-5, place-8, cts-9, grt-9, route-7 and eco-7, and signoff-6 on
+eco-7). The block is signed off. Sign-off gave SIGNOFF PASS with 29 checks
+passed, and the placement trial of the views of eco-7 passes. Pin positions
+were read from the final database of eco-6 of the second closing run, and
+were not read again from eco-7.
 
 Outline
 =======
@@ -220,7 +221,7 @@ The static drop is judged at SS with ideal supplies at the feed points and
 rail. That limit is the block's share, and the drop of the chip's grid up to
 the feed points adds to it.
 
-.. list-table:: Static drop (signoff-5, estimate)
+.. list-table:: Static drop (signoff-6, estimate)
    :header-rows: 1
 
    * - Net
@@ -246,7 +247,7 @@ The SRAM figure is what the macro's Liberty and the 3 mW for each active
 macro in ``signoff/agg_combiner.limits.toml`` state, so it and the total are
 estimates.
 
-.. list-table:: Power at SS (signoff-5)
+.. list-table:: Power at SS (signoff-6)
    :header-rows: 1
 
    * - Group
@@ -290,12 +291,12 @@ as one tree from its pin, and the SRAM clock pins are balanced with the
 registers. Insertion delay is the latest arrival at any sink, measured from
 the clock pin, and skew is the spread between the earliest and the latest
 sink. Both count every sink, the SRAM clock pins included. The figures below
-come from ``make check-clock-tree`` on the extracted parasitics of eco-6,
+come from ``make check-clock-tree`` on the extracted parasitics of eco-7,
 without derates, and the chip balances its own sinks against them. The
 block's limit is 350 ps of insertion delay and 80 ps of skew for each clock
 at every corner, and both clocks meet it.
 
-.. list-table:: Insertion delay and skew (eco-6)
+.. list-table:: Insertion delay and skew (eco-7)
    :header-rows: 1
 
    * - Clock
@@ -303,13 +304,13 @@ at every corner, and both clocks meet it.
      - TT
      - FF
    * - ``core_clk``
-     - 331.0 ps, 58.8 ps
-     - 267.9 ps, 45.3 ps
-     - 240.8 ps, 45.3 ps
+     - 332.3 ps, 58.9 ps
+     - 268.8 ps, 45.3 ps
+     - 241.7 ps, 46.1 ps
    * - ``egress_clk``
-     - 212.9 ps, 34.1 ps
-     - 173.4 ps, 30.5 ps
-     - 154.2 ps, 29.7 ps
+     - 212.5 ps, 34.1 ps
+     - 173.0 ps, 30.5 ps
+     - 153.8 ps, 29.7 ps
 
 Port budgets
 ============
@@ -443,7 +444,7 @@ transparent while ``egress_clk`` is low. It holds the last egress bit for
 half a cycle and adds no shift cycle. The scan flip-flop (SDFH) has only an
 inverting output, so the data is inverted at every flip-flop along a chain,
 and the pattern tool must take the order and inversions from the netlist.
-The shift simulation of every chain passes on the final netlist of eco-6
+The shift simulation of every chain passes on the final netlist of eco-7
 (``make check-scan``).
 
 Seven-layer platform
@@ -529,14 +530,14 @@ replaces them.
      - ``agg_combiner_func.sdc``, ``agg_combiner_shift.sdc``
      - ``sdc``
 
-``make trial`` places the views of eco-6 twice in a small chip, once in R0
+``make trial`` places the views of eco-7 twice in a small chip, once in R0
 and once in MY, routes nets from the chip edge to ``in_data[0]``,
 ``out_data[0]`` and ``core_clk`` of each instance, and times the Liberty
 model against the netlist at every corner. It passes. Every late
 clock-to-output arc of the model is within 0.4 ps of the netlist at SS, TT
 and FF, and the setup and hold figures of the inputs agree. The model has no
 early clock-to-output arc, so the trial lists the early output arrivals as
-not bounded. The model's figure for them is 7.8 to 19.1 ps later than the
+not bounded. The model's figure for them is 7.7 to 19.0 ps later than the
 netlist's, which a chip-level hold check on an output must allow for.
 
 Estimates
@@ -550,8 +551,8 @@ on it is an estimate:
 - the static drop on both rails, whose SRAM currents come from the same
   stated power,
 - slack on paths into and out of the SRAMs, and so the worst core slacks of
-  signoff-5 where an SRAM is on the path. The worst core setup (+6.5 ps at
-  SS) and hold (+4.1 ps at FF) of signoff-5 are between registers.
+  signoff-6 where an SRAM is on the path. The worst core setup (+5.1 ps at
+  SS) and hold (+4.2 ps at FF) of signoff-6 are between registers.
 
 The Liberty views of the block do not rest on the SRAM model, because the
 path from every input port ends at a register of the ingress unit (for

@@ -122,7 +122,9 @@ on M1 to M7 for the tree builder's rules. Their held metal is therefore
 widened by the spacing that the rule adds, on wires, patches and the metal
 of vias, so that the router keeps new wires at the clock's spacing. On
 route-6 this widens, for example, 12 M4 shapes of ``core_clk_input6773``
-from 0.024 to 0.072 um. Run eco-6w repeats eco-6h with the widening.
+from 0.024 to 0.072 um. Run eco-6w repeats eco-6h with the widening and
+gave the same result: 4 swaps, 1 hold buffer, 0 routing violations, 0
+other nets changed, setup +5.1 ps and hold +4.2 ps.
 
 Not covered
 ===========

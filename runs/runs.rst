@@ -3,8 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow on eight threads, and the closing runs
-(synth-3 to signoff-4, synth-4 to signoff-5) on ten. The eco-4s and eco-5
-runs took four or five. Setup slack is at SS and hold at FF. Up to
+(synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) on
+ten. The eco-4s, eco-5 and
+eco-6g to eco-6w runs took four or five. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -506,6 +507,126 @@ here is an estimate.
      - DRC and LVS pass
      - 72,295
      - 12,443.2 um2
+   * - eco-6g
+     - eco stage with held wiring on route-6 (before ``de91a1d``); the
+       router stopped on the global routes of the held nets (DRT-0229)
+     - stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-6p
+     - as eco-6g with the held nets' global routes cleared; the router
+       routed the open nets, then stopped with a segmentation fault while
+       writing access points
+     - stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-6h
+     - eco stage of ``de91a1d`` on route-6, five threads: 4 swaps, 1 hold
+       buffer, 73,526 nets held, 2 nets routed in 30 s; 0 other nets
+       changed (10.5 minutes)
+     - +5.1 ps
+     - not read
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 from the router
+     - 72,295
+     - not read
+   * - eco-6f
+     - eco-6h with one held net left without its wire after routing; the
+       stage's guard failed, as it must
+     - failed (by design)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-6w
+     - eco-6h with the held metal of clock nets with a spacing rule
+       widened (``5c1ffab``)
+     - +5.1 ps
+     - not read
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 from the router
+     - 72,295
+     - not read
+   * - synth-5, place-8
+     - third closing run at ``276b04f``, ten threads: synthesis to legal
+       placement
+     -
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 68,526 after synthesis
+     -
+   * - cts-9
+     - clock tree
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     -
+     -
+   * - grt-9
+     - global routing
+     - +2.1 ps
+     - +189.5 ps
+     - 0
+     - +9.8 ps core, +12.4 ps egress
+     - 0 (23.60%)
+     - not routed
+     - 72,294
+     -
+   * - route-7
+     - detailed routing, 0 violations (37 minutes on ten threads)
+     - -9.2 ps
+     - not read
+     - not read
+     - -1.8 ps
+     - 0
+     - 0
+     - 72,294
+     -
+   * - eco-7
+     - eco stage with held wiring: 4 swaps, 1 hold buffer, 2 nets routed
+       in 13 s, 0 of 73,526 other nets changed (4 minutes)
+     - +5.1 ps
+     - +232.4 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress
+     - 0
+     - 0
+     - 72,295
+     - 12,443.2 um2
+   * - signoff-6
+     - ``signoff run`` on eco-7, SIGNOFF PASS (29 passed); own checks and
+       the placement trial pass
+     - +5.1 ps
+     - +232.4 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress at FF; +14.5 ps core at TT
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -518,5 +639,5 @@ IR limit", "Third pass: clock leaves and the eco stage", "Core clock
 insertion delay", "Feed array for the VSS drop", "SRAM-input hold and the
 eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
-threshold-voltage swaps and pin joins", "Second closing run" and "Release
-1.0" describe the runs that decided something.
+threshold-voltage swaps and pin joins", "Second closing run", "Release
+1.0", "Eco stage: held wiring" and "Third closing run" describe the runs that decided something.

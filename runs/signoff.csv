@@ -7,11 +7,11 @@ agg_combiner,core_area_um2,42860.8
 agg_combiner,die_area_um2,44705.1
 agg_combiner,excepted_endpoints,26168
 agg_combiner,exceptions,14
-agg_combiner,hold_slack_ns,0.004111
+agg_combiner,hold_slack_ns,0.004249
 agg_combiner,max_delays_ns,12.159
 agg_combiner,period_ns,0.909
-agg_combiner,power_mw,71.0004
-agg_combiner,setup_slack_ns,0.006543
+agg_combiner,power_mw,71.0006
+agg_combiner,setup_slack_ns,0.005149
 agg_combiner,synth_cells,68526
 agg_combiner,timed_endpoints,81179
-agg_combiner,wire_length_um,694717
+agg_combiner,wire_length_um,694713

@@ -10,7 +10,7 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-6, drawn from the final database by `make picture`.
+Routed layout of run eco-7 (third closing run), drawn from the final database by `make picture`.
 Cells are coloured by unit: ingress blue, bank queues violet, bank pipelines
 green, egress orange, and the egress output stage on the egress clock
 yellow. The eight SRAM macros are outlined in a row across the middle, each
@@ -19,73 +19,77 @@ channel. The `core_clk` tree is drawn in black and the `egress_clk` tree in
 red, heavy where a net carries an eighth or more of its clock's sinks. Leaf
 clock nets and power straps are left out.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `58c2aa7`, built by one `make signoff` in a clean
-clone with an empty build (runs synth-4 to eco-6 and signoff-5, record
-"Second closing run"). **It is signed off:** sign-off (signoff 1.6d) gave
+Release 1.1 is commit `276b04f`, built by one `make signoff` in a clean
+clone with an empty build (runs synth-5 to eco-7 and signoff-6, record
+"Third closing run"). **It is signed off:** sign-off (signoff 1.6d) gave
 SIGNOFF PASS with 29 checks passed, and the project's own checks and the
-placement trial of the views pass. `signoff run --release` on the same
-build also gave SIGNOFF PASS, with 30 checks passed (record "Release 1.0").
-The run started at `b7b3aac` and was continued at `2c76cb2` after the eco
-stage had stopped on a fault of `repair_timing`. The stages up to routing
-have the same input hashes at both commits. Later commits change only
-`signoff/pending` (up to `58c2aa7`), records and documents.
+placement trial of the views pass. `signoff run --release` was not run on
+this build. Later commits change only records and documents.
 
-Closed in this release: the slew at SS (worst 289.2 ps, where ten pins of
-the first build were over 320 ps), the placement trial (`scan_out[11]`
-within 0.4 ps, from 8.6 ps), and the eco stage's full reroute. The eco
-stage now swaps threshold voltages first, which changes no wire, and
-reroutes only the nets of new cells and the nets that join a pin away from
-its access points (1,995 nets lost their wires in eco-6, and the wires of
-1,413 nets came out changed). The
-first build of this release, at `b1da682`, was not signed off (record
-"Release 1.0, first build").
+Closed in this release: the eco stage is an incremental change on the
+routed database. It holds the wiring of every net that it does not touch
+while the router completes the touched ones, and fails if any other net's
+wire changed. In eco-7 it routed 2 nets in 13 s, and 0 of 73,526 other
+nets, 0 of 1,935 clock nets, changed their wires (record "Eco stage: held
+wiring"). Release 1.0 (commit `58c2aa7`, record "Second closing run") had
+rerouted about 2,000 nets, and the wires of 1,413 nets came out changed.
 
 Open:
 
-- the router also takes up neighbours of the rerouted nets, so 178 of
-  1,935 clock nets changed their wires in eco-6,
-- CI took 26 minutes on the last landing, against an aim of 20,
-- the core insertion delay at SS is 331.0 ps, 19 ps from the limit.
+- CI took 33 minutes on the last landing and 28.5 minutes
+  (`NUM_THREADS=5 .ci/run` in a clean clone of `276b04f` with an empty home,
+  beside a closing run on this machine), against an aim of 20. Global
+  placement alone takes about 17 minutes on four threads, 8 of them in its
+  first timing-driven rebuffering pass; any change there changes the design,
+- the core insertion delay at SS is 332.3 ps, 17.7 ps from the limit,
+- the eco stage widens the held metal of clock nets with a spacing rule so
+  that new wires keep the clock's spacing; no run has yet put a new wire
+  near such a clock wire, so no test exercises it,
+- the early clock-to-output arc of `scan_out[11]` at FF is 11.1 ps apart
+  between the Liberty model and the netlist; the trial bounds late arcs
+  only,
+- the worst slew at SS is 309.0 ps against the Liberty limit of 320 ps
+  (289.2 ps in release 1.0); the cause of the difference was not traced.
 
 ## Targets and measured results
 
 SRAM paths rest on the macro's typical-only Liberty, so every timing figure
 that includes one is an estimate. Timing is at SS with 5% OCV (10% on the
 SRAMs) and the specification's uncertainty, hold at FF, SS and TT. Every
-figure is from the second closing run (runs synth-4 to eco-6 and
-signoff-5) unless the table names another.
+figure is from the third closing run (runs synth-5 to eco-7 and
+signoff-6) unless the table names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock setup WNS (SS) | 0 | +6.5 ps; `shift` at least +4.62 ns | signoff-5 |
-| egress clock setup WNS (SS) | 0 | +233.3 ps | signoff-5 |
-| hold WNS, every mode and corner | 0 | +4.1 ps at FF, +14.4 ps at TT, +25.7 ps at SS (core); egress +12.4 ps at FF | signoff-5 |
-| routing | no violation | 0 from the router (route-6, eco-6); routing check passes | signoff-5 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-5 |
-| static IR drop | at most 2.5% per rail | 2.15% VDD, 1.83% VSS | signoff-5 |
-| clock pin slew | at most 60 ps | 45.3 ps; clocks check passes | signoff-5 |
-| slew, capacitance (SS) | Liberty limits (320 ps) | worst slew 289.2 ps, capacitance 12.6 fF of 23.0 fF | signoff-5 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 331.0 ps, 58.8 ps at SS; 267.9 ps, 45.3 ps at TT; 240.8 ps, 45.3 ps at FF. Egress 212.9 ps, 34.1 ps at SS; 173.4 ps, 30.5 ps at TT; 154.2 ps, 29.7 ps at FF | own check on the SPEF of eco-6 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-5 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-5 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-5 |
-| line and branch coverage | at least 90% | 100%, 100% | signoff-5 |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-5 |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 72,295 without taps and fill | signoff-5 on eco-6 |
-| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-5 |
+| core clock setup WNS (SS) | 0 | +5.1 ps; `shift` at least +4.62 ns | signoff-6 |
+| egress clock setup WNS (SS) | 0 | +232.4 ps | signoff-6 |
+| hold WNS, every mode and corner | 0 | +4.2 ps at FF, +14.5 ps at TT, +25.9 ps at SS (core); egress +12.4 ps at FF | signoff-6 |
+| routing | no violation | 0 from the router (route-7, eco-7); routing check passes | signoff-6 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-6 |
+| static IR drop | at most 2.5% per rail | 2.15% VDD, 1.83% VSS | signoff-6 |
+| clock pin slew | at most 60 ps | 45.3 ps; clocks check passes | signoff-6 |
+| slew, capacitance (SS) | Liberty limits (320 ps) | worst slew 309.0 ps, capacitance 12.4 fF of 23.0 fF | signoff-6 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 332.3 ps, 58.9 ps at SS; 268.8 ps, 45.3 ps at TT; 241.7 ps, 46.1 ps at FF. Egress 212.5 ps, 34.1 ps at SS; 173.0 ps, 30.5 ps at TT; 153.8 ps, 29.7 ps at FF | own check on the SPEF of eco-7 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-6 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-6 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-6 |
+| line and branch coverage | at least 90% | 100%, 100% | signoff-6 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-6 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 72,295 without taps and fill | signoff-6 on eco-7 |
+| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-6 |
 | utilization at floorplan | 50% | 49.97% of the frozen core | floorplan of the closing run |
-| SLVT share | at most 35% | 18.1% of 72,295 cells (16.9% with fill) | own check on eco-6 |
+| SLVT share | at most 35% | 18.1% of 72,295 cells (16.9% with fill) | own check on eco-7 |
 | strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of the closing run |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-6 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-6 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-6 |
-| global routing overflow | none before detailed routing | 0 (23.60% of the resources used) | grt-8 |
-| placement trial of the views | model within 5 ps of the netlist | every late arc within 0.4 ps at SS, TT and FF | `make trial` on the views of eco-6 |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-7 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-7 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-7 |
+| global routing overflow | none before detailed routing | 0 (23.60% of the resources used) | grt-9 |
+| placement trial of the views | model within 5 ps of the netlist | every late arc within 0.4 ps at SS, TT and FF | `make trial` on the views of eco-7 |
 
 Power at SS on the sustained workload is 71.0 mW, of which 49.4 mW is the
-SRAMs' stated figure, so it is an estimate (signoff-5).
+SRAMs' stated figure, so it is an estimate (signoff-6).
 
 ## Building
 
@@ -99,7 +103,7 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database (26 minutes in the CI of the last landing, and 31 minutes for `NUM_THREADS=4 .ci/run` in a clean clone of `34de13e` with an empty home beside a closing run on this machine; the aim is 20) |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database (33 minutes in the CI of the last landing, and 28.5 minutes for `NUM_THREADS=5 .ci/run` in a clean clone of `276b04f` with an empty home beside a closing run on this machine; the aim is 20) |
 | `make signoff` | every stage to the GDS and the views, then the whole `signoff run` in both modes with the project's own checks beside it; several hours. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
