@@ -6,6 +6,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 
+# the release is built with ten threads. Every stage of the flow runs with
+# that count whatever NUM_THREADS says, so that a plain make signoff builds
+# the released database. NUM_THREADS sets the threads of the checks and of
+# sign-off.
+RELEASE_THREADS := 10
+
+# trials of the scan enable's own tree and of a fanout limit on repair,
+# both off in the release (doc/plan.rst, Scan)
+export SCAN_ENABLE_TREE ?= 0
+export REPAIR_MAX_FANOUT ?= 0
 export NUM_THREADS := 8
 export FLOW_DIR := build/flow
 export PLATFORM_DIR := build/platform/asap7_7lm
@@ -13,6 +23,7 @@ ORFS_DIR := $(FLOW_DIR)/orfs
 ORFS_RESULTS := $(ORFS_DIR)/results/asap7/agg_combiner/base
 STAMPS := $(FLOW_DIR)/stamps
 RUN_OPENROAD = $(OPENROAD) -exit -no_init -threads $(NUM_THREADS)
+RUN_STAGE = NUM_THREADS=$(RELEASE_THREADS) $(OPENROAD) -exit -no_init -threads $(RELEASE_THREADS)
 
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 KIT_FILES := $(addprefix $(FLOW_HOME)/platforms/asap7/,config.mk setRC.tcl rcx_patterns.rules \
@@ -28,10 +39,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 hash = $(shell { echo '$(2)'; sha256sum $(1); } | sha256sum | cut -c1-16)
 platform_hash := $(call hash,scripts/make_platform.py $(KIT_FILES),$(FLOW_HOME))
 synth_hash := $(call hash,$(RTL) design.json flow/config.mk constraints/func.sdc,$(platform_hash) $(DONT_USE_CELLS))
-floorplan_hash := $(call hash,flow/common.tcl flow/floorplan.tcl constraints/func.sdc,$(synth_hash))
+floorplan_hash := $(call hash,flow/common.tcl flow/floorplan.tcl constraints/func.sdc,$(synth_hash) $(RELEASE_THREADS))
 pdn_hash := $(call hash,flow/common.tcl flow/pdn.tcl,$(floorplan_hash))
 gpl_hash := $(call hash,flow/common.tcl flow/gpl.tcl flow/scan.tcl constraints/func.sdc,$(pdn_hash))
-place_hash := $(call hash,flow/common.tcl flow/place.tcl scripts/draw_layout.py constraints/func.sdc,$(gpl_hash))
+place_hash := $(call hash,flow/common.tcl flow/place.tcl flow/scan_enable.tcl scripts/draw_layout.py constraints/func.sdc,$(gpl_hash) $(SCAN_ENABLE_TREE) $(REPAIR_MAX_FANOUT))
 cts_hash := $(call hash,flow/common.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
 grt_hash := $(call hash,flow/common.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
 route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
@@ -80,42 +91,42 @@ $(STAMPS)/synth: | $(STAMPS)/platform
 
 $(STAMPS)/floorplan: | $(STAMPS)/synth
 	rm -f $@
-	$(RUN_OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
+	$(RUN_STAGE) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_floorplan.log
 	echo $(floorplan_hash) > $@
 
 $(STAMPS)/pdn: | $(STAMPS)/floorplan
 	rm -f $@
-	$(RUN_OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_pdn.log
+	$(RUN_STAGE) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_pdn.log
 	echo $(pdn_hash) > $@
 
 $(STAMPS)/gpl: | $(STAMPS)/pdn
 	rm -f $@
-	$(RUN_OPENROAD) flow/gpl.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_gpl.log
+	$(RUN_STAGE) flow/gpl.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_1_gpl.log
 	echo $(gpl_hash) > $@
 
 $(STAMPS)/place: | $(STAMPS)/gpl
 	rm -f $@
-	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_place.log
+	$(RUN_STAGE) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_place.log
 	echo $(place_hash) > $@
 
 $(STAMPS)/cts: | $(STAMPS)/place
 	rm -f $@
-	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_cts.log
+	$(RUN_STAGE) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_cts.log
 	echo $(cts_hash) > $@
 
 $(STAMPS)/grt: | $(STAMPS)/cts
 	rm -f $@
-	$(RUN_OPENROAD) flow/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_grt.log
+	$(RUN_STAGE) flow/grt.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_grt.log
 	echo $(grt_hash) > $@
 
 $(STAMPS)/route: | $(STAMPS)/grt
 	rm -f $@
-	$(RUN_OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
+	$(RUN_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_route.log
 	echo $(route_hash) > $@
 
 $(STAMPS)/eco: | $(STAMPS)/route
 	rm -f $@
-	$(RUN_OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+	$(RUN_STAGE) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 	echo $(eco_hash) > $@
 
 # fill, gds and the hand-off views
@@ -134,8 +145,20 @@ check: $(if $(filter command line,$(origin CHECK_DB)),,gpl)
 early: gpl
 	signoff run signoff/agg_combiner.toml -j $(NUM_THREADS) --early $(FLOW_DIR)/4_1_gpl.odb
 
+# one stage run again with another thread count, from the main build's
+# input, and its database compared with the main build's
+THREAD_TRIAL_STAGE ?= place
+THREAD_TRIAL_THREADS ?= 4
+.PHONY: thread-trial
+thread-trial:
+	RELEASE_THREADS=$(RELEASE_THREADS) scripts/thread_trial.sh $(THREAD_TRIAL_STAGE) $(THREAD_TRIAL_THREADS)
+
 # the team's own checks beside sign-off
 include flow/checks.mk
+
+# trials on copies of the main build, and the tables of the integration notes
+include flow/eco_trial.mk
+include flow/docs.mk
 
 # reference model
 .PHONY: model-check cases

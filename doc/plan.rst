@@ -378,8 +378,11 @@ The first synthesis (run synth-1) gave 68,558 instances with 19,605
 flip-flops and 10,180 um2 of cells at ``BANK_QUEUE_DEPTH`` 4, the smallest
 depth that the credit loop allows. The depth therefore stays at 4, and the
 planned size is corrected to the measured count of about 68,000 synthesized
-cells, within the ceiling of 96,000. Scan, the clock trees and hold repair
-bring the placed count to about 84,000.
+cells, within the ceiling of 96,000. Scan, repair and the clock trees bring
+the placed count to 66,985 after legalization and 72,294 after global
+routing and hold repair (runs place-8 and grt-9 of the third closing run),
+and the eco stage adds one hold buffer (eco-7, 72,295 cells and
+12,443.2 um2).
 
 RTL freeze
 ----------

@@ -340,6 +340,7 @@ for {set round 1} {$round <= 6} {incr round} {
     # target fell once the chains unloaded the nets, gives buffers back.
     # Gates go first, and the leaves below a gate that gave some wait a round.
     set trimmed {}
+    set removed_here $removed
     foreach pass {gate leaf} {
       dict for {owner owner_chains} $chains {
         if {$pass eq "gate" && [dict exists $gates $owner]} {
@@ -367,6 +368,11 @@ for {set round 1} {$round <= 6} {incr round} {
         dict set chains $owner $kept
         dict set trimmed $owner 1
       }
+    }
+    # the buffers taken out by odb leave the estimate stale, and the next
+    # insert_buffer stops on it (EST-0104)
+    if {$removed > $removed_here} {
+      estimate_parasitics -placement
     }
     set done {}
     dict for {gate members} $gates {
@@ -642,6 +648,9 @@ report_clock_skew -setup -corner slow -digits 1
 # The delay cells (HB*) are freed for hold, which mostly lands at the
 # sram inputs in the channels.
 unset_dont_use [get_lib_cells -quiet */HB*xp67_ASAP7*]
+if {$::env(REPAIR_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 10 -max_utilization 70

@@ -120,7 +120,7 @@ proc hold_wires {open_nets} {
     # spacing. New wires then keep the clock's doubled spacing.
     set rule [$net getNonDefaultRule]
     set widening {}
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && $::widen_held_clocks} {
       foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
         set layer_rule [$rule getLayerRule $layer]
@@ -378,12 +378,24 @@ proc swap_for_hold {margin setup_guard} {
   return $count
 }
 
+# pins whose slew is over the limit given, at any corner
+proc slew_pins_over {limit} {
+  set_max_transition $limit [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition 10000 [current_design]
+  return $count
+}
+
 proc report_swaps {file} {
   global swaps
   set stream [open $file w]
   foreach swap $swaps { puts $stream [join $swap "  "] }
   close $stream
 }
+
+# ECO_WIDEN_HELD=0 leaves the held clock metal at its drawn width, for the
+# trial that shows what the widening keeps
+set widen_held_clocks [expr {![info exists ::env(ECO_WIDEN_HELD)] || $::env(ECO_WIDEN_HELD)}]
 
 set reports $flow_dir/reports
 set spef $flow_dir/6_route.spef
@@ -397,10 +409,16 @@ puts [format "eco: read 6_route, worst setup slack %.1f ps, worst hold slack %.1
   $setup_worst $hold_worst $slew_misses]
 
 # margins against sign-off, which read the flow's extraction within
-# 0.1 ps on hold and 1 % on slew in the closing run before
+# 0.1 ps on hold and 1 % on slew in the closing run before. Slew is held
+# 10% (32 ps) under the Liberty limit of 320 ps, as in the repair passes of
+# the earlier stages, because sign-off's extraction and the chip's routing
+# around the block can each move a pin's slew by some percent. Only swaps
+# serve here: repair_design on the routed database stops on nets whose
+# global routes reach part of their pins (RSZ-0074), so a pin that the
+# swaps leave over the margin is reported, and the cure lies upstream.
 set hold_margin 2
 set setup_margin 3
-set slew_margin 6
+set slew_margin 32
 set setup_guard 30
 
 # swaps first, since they change no wire
@@ -416,10 +434,13 @@ puts "eco: [llength $swaps] threshold-voltage swaps ($slew_swaps for slew, $setu
 
 set setup_worst [worst_slack_ps max slow]
 set hold_worst [worst_hold_ps]
-puts [format "eco: after the swaps, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
-  $setup_worst $hold_worst [sta::max_slew_violation_count]]
+set slew_left [slew_pins_over [expr {320 - $slew_margin}]]
+puts [format "eco: after the swaps, worst setup slack %.1f ps, worst hold slack %.1f ps, %d pins over %d ps of slew" \
+  $setup_worst $hold_worst $slew_left [expr {320 - $slew_margin}]]
 
-if {$hold_worst >= 0} {
+# a trial edit (ECO_TRIAL_TCL) goes through the same routing as a repair
+set trial_edit [expr {[info exists ::env(ECO_TRIAL_TCL)] && $::env(ECO_TRIAL_TCL) ne ""}]
+if {$hold_worst >= 0 && !$trial_edit} {
   write_stage 6_eco
   file copy -force $spef $flow_dir/6_eco.spef
   puts "eco: no wire changed"
@@ -438,6 +459,9 @@ if {$hold_worst >= 0} {
 
   global_route -start_incremental
   repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+  if {$trial_edit} {
+    source $::env(ECO_TRIAL_TCL)
+  }
 
   set changed {}
   set locked {}
@@ -540,6 +564,10 @@ set hold_worst [worst_hold_ps]
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco: result, worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew misses" \
   $setup_worst $hold_worst $slew_misses]
+set slew_left [slew_pins_over [expr {320 - $slew_margin}]]
+if {$slew_left > 0} {
+  puts "FLOW-WARNING: $slew_left pins over [expr {320 - $slew_margin}] ps of slew, inside the margin"
+}
 if {$setup_worst < 0 || $hold_worst < 0 || $slew_misses > 0} {
   puts "eco: timing is still missed after the round (see $reports/6_eco_setup.txt, 6_eco_hold.txt and 6_eco_electrical.txt)"
 }

@@ -20,7 +20,7 @@ $(foreach corner,SS TT FF,$(eval $(call stage,liberty_$(corner),$(liberty_hash),
 
 $(STAMPS)/finish: | $(STAMPS)/eco
 	rm -f $@
-	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/8_finish.log
+	$(RUN_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/8_finish.log
 	echo $(finish_hash) > $@
 
 $(STAMPS)/gds: | $(STAMPS)/finish
@@ -39,18 +39,18 @@ $(STAMPS)/gds_view: | $(STAMPS)/gds
 
 $(STAMPS)/lef: | $(STAMPS)/finish
 	rm -f $@
-	VIEW=lef $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_lef.log
+	VIEW=lef $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_lef.log
 	echo $(lef_hash) > $@
 
 $(STAMPS)/spef: | $(STAMPS)/finish
 	rm -f $@
-	VIEW=spef $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_spef.log
+	VIEW=spef $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_spef.log
 	echo $(views_hash) > $@
 
 # one session a corner
 $(STAMPS)/liberty_%: | $(STAMPS)/spef
 	rm -f $@
-	VIEW=liberty CORNER=$* $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_liberty_$*.log
+	VIEW=liberty CORNER=$* $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_liberty_$*.log
 	echo $(liberty_hash) > $@
 
 $(STAMPS)/netlist: | $(STAMPS)/finish
@@ -63,7 +63,7 @@ $(STAMPS)/netlist: | $(STAMPS)/finish
 # each mode from its own session, written out so that it stands alone
 $(STAMPS)/sdc_%: | $(STAMPS)/spef
 	rm -f $@
-	VIEW=sdc MODE=$* $(RUN_OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_sdc_$*.log
+	VIEW=sdc MODE=$* $(RUN_STAGE) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/9_sdc_$*.log
 	echo $(sdc_hash) > $@
 
 .PHONY: liberty sdc views

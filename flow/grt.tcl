@@ -22,6 +22,9 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/6_grt_c
 
 # repair against the routed estimate
 estimate_parasitics -global_routing
+if {$::env(REPAIR_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 

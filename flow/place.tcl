@@ -11,8 +11,21 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*} {
   set_dont_use [get_lib_cells -quiet */$pattern]
 }
 
+# the scan enable's own tree, ahead of the repair passes
+if {$::env(SCAN_ENABLE_TREE)} {
+  source [file join [file dirname [info script]] scan_enable.tcl]
+  build_scan_enable_tree
+  size_scan_enable_tree
+}
+
 # repair at the slow corner. Hold waits for the clock tree.
 estimate_parasitics -placement
+# without a fanout limit, repair leaves leaf nets of 77 to 132 pins over 50
+# to 150 um, and on the lower metals (36 to 46 ohm/um) their wire alone
+# takes the extracted slew past 300 ps
+if {$::env(REPAIR_MAX_FANOUT) > 0} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 

@@ -394,6 +394,71 @@ proc check_standalone_sdc {file} {
   puts "sdc check: $file stands alone"
 }
 
+# write_timing_model gives each clocked output one arc, from its latest
+# arrival, and the chip reads that arc for hold as well. The early path is
+# faster by 8 to 19 ps, mostly because the kit's pins carry a lower
+# capacitance for early analysis (rise_capacitance_range). The early model
+# is the late one with each clock to output table moved down by the
+# difference between the late and the early arrival at the port, and by a
+# further 1 ps, because the table keeps the late driver's slope over the load.
+set early_margin 1.0
+
+proc arrival_ps {port clock edge side} {
+  set found ""
+  foreach path_end [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side \
+                      -group_path_count 100 -endpoint_path_count 10] {
+    set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+    if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} { set found $arrival }
+  }
+  return $found
+}
+
+proc write_early_model {late_file early_file} {
+  global early_margin
+  unset_timing_derate
+  set stream [open $late_file]
+  set lines [split [read $stream] \n]
+  close $stream
+
+  set out {}
+  set pin ""
+  set clock ""
+  set clocked 0
+  set table ""
+  set shifted 0
+  foreach line $lines {
+    if {[regexp {^\s*library\s*\((\w+)\)} $line -> name]} {
+      regsub {\((\w+)\)} $line "(${name}_early)" line
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set clocked 0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set clocked 0
+      set clock ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+      set clocked [expr {$type in {rising_edge falling_edge}}]
+      if {$type eq "falling_edge"} { flow_error "$pin has a falling-edge arc, which the early model does not handle" }
+    } elseif {$clocked && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set table $edge
+    } elseif {$table ne "" && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+      set late [arrival_ps $pin $clock $table max]
+      set early [arrival_ps $pin $clock $table min]
+      if {$late eq "" || $early eq ""} { flow_error "no $table path from $clock to $pin" }
+      set shift [expr {$late - $early + $early_margin}]
+      set moved [lmap value [split $values ,] { format %.5f [expr {[string trim $value] - $shift}] }]
+      set line "$head[join $moved ,]$tail"
+      set table ""
+      incr shifted
+    }
+    lappend out $line
+  }
+  if {$shifted == 0} { flow_error "$late_file has no clock to output table" }
+  set stream [open $early_file w]
+  puts -nonewline $stream [join $out \n]
+  close $stream
+  puts "early model: $shifted clock to output tables moved to the early arrival"
+}
+
 switch -- $view {
   lef {
     read_db $flow_dir/final.odb
@@ -446,6 +511,8 @@ switch -- $view {
     read_spef $views_dir/${design}_$corner.spef
     write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
     puts "wrote $views_dir/${design}_$corner.lib"
+    write_early_model $views_dir/${design}_$corner.lib $views_dir/${design}_${corner}_early.lib
+    puts "wrote $views_dir/${design}_${corner}_early.lib"
   }
 
   sdc {

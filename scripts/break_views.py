@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the hand-off views with two faults that the placement trial must catch."""
+"""Copy the hand-off views with three faults that the placement trial must catch."""
 
 import argparse
 import os
@@ -10,6 +10,8 @@ from pathlib import Path
 DESIGN = "agg_combiner"
 MOVED_PIN = "in_data[0]"
 DROPPED_ARC_PIN = "out_valid"
+LATE_EARLY_PIN = "out_data[0]"
+EARLY_SHIFT_PS = 20.0
 
 
 def fail(message):
@@ -53,6 +55,21 @@ def drop_arc(text):
     return text[:line_start] + text[timing_end + 2:]
 
 
+def delay_early_arc(text):
+    pin = text.find(f'pin("{LATE_EARLY_PIN}")')
+    if pin < 0:
+        fail(f"no pin {LATE_EARLY_PIN} in the early Liberty")
+    pin_end = matching_brace(text, text.index("{", pin))
+    body = text[pin:pin_end]
+    moved, count = re.subn(
+        r'(cell_(?:rise|fall)\([^)]*\)\s*\{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)',
+        lambda match: match.group(1) + ",".join(f"{float(value) + EARLY_SHIFT_PS:.5f}" for value in match.group(2).split(",")),
+        body)
+    if count == 0:
+        fail(f"pin {LATE_EARLY_PIN} has no clock to output table")
+    return text[:pin] + moved + text[pin_end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views")
@@ -74,6 +91,12 @@ def main():
             fail(f"no Liberty {liberty}")
         (out / liberty.name).write_text(drop_arc(liberty.read_text()))
         print(f"break_views: the arc to {DROPPED_ARC_PIN} left out of {out / liberty.name}")
+
+        early = views / f"{DESIGN}_{corner}_early.lib"
+        if not early.is_file():
+            fail(f"no Liberty {early}")
+        (out / early.name).write_text(delay_early_arc(early.read_text()))
+        print(f"break_views: the early arc to {LATE_EARLY_PIN} made {EARLY_SHIFT_PS:.0f} ps later in {out / early.name}")
 
         spef = views / f"{DESIGN}_{corner}.spef"
         link = out / spef.name

@@ -100,8 +100,12 @@ switch -- $step {
     # must come from the model's arcs.
     set corner $::env(CORNER)
     set liberty $views/${design}_$corner.lib
-    if {![file readable $liberty]} { flow_error "no Liberty $liberty" }
-    read_liberty $liberty
+    set early_liberty $views/${design}_${corner}_early.lib
+    foreach file [list $liberty $early_liberty] {
+      if {![file readable $file]} { flow_error "no Liberty $file" }
+    }
+    read_liberty -max $liberty
+    read_liberty -min $early_liberty
 
     set netlist_header {}
     set stream [open $views/$design.v]
@@ -178,12 +182,14 @@ switch -- $step {
         }
         set modelled [dict get $model $key]
         set difference [format %.1f [expr {$modelled - $value}]]
-        # the model carries one clock to output arc, the late one
-        if {$kind eq "early"} {
-          lappend rows [list $corner $port $clock $kind $modelled $value $difference "not bounded"]
-          continue
+        # an early arc may come earlier than the netlist's and a hold arc may
+        # ask more, each by the bound, but never the other way
+        switch -- $kind {
+          early { set good [expr {$difference <= 0 && $difference >= -$bound}] }
+          hold { set good [expr {$difference >= 0 && $difference <= $bound}] }
+          default { set good [expr {abs($difference) <= $bound}] }
         }
-        set verdict [expr {abs($difference) <= $bound ? "pass" : "FAIL"}]
+        set verdict [expr {$good ? "pass" : "FAIL"}]
         if {$verdict eq "FAIL"} { lappend failures "$corner $port $clock $kind: model $modelled ps, netlist $value ps" }
         lappend rows [list $corner $port $clock $kind $modelled $value $difference $verdict]
       }
@@ -199,7 +205,7 @@ switch -- $step {
     puts [exec cat $trial_dir/comparison.txt]
     foreach failure $failures { puts "trial: $failure" }
     if {[llength $failures]} { flow_error "[llength $failures] differences or missing arcs (bound $bound ps)" }
-    puts "trial: model and netlist agree within $bound ps at every probe"
+    puts "trial: model and netlist agree within $bound ps at every probe, with no early arc later and no hold arc smaller"
   }
 
   default {
