@@ -88,9 +88,9 @@ sign-off check or a script that has not been run yet say so.
      - serious
      - No planned offset. SRAM clock pins balanced with the flip-flops, and
        SRAM hold closed at FF with delay cells in the channels.
-     - insertion delay and skew script (passes on eco-7, core 332.3 ps and
+     - insertion delay and skew script (passes on eco-8, core 332.3 ps and
        58.9 ps skew at SS), and hold at FF in sign-off timing (passes in run
-       signoff-6, worst +4.2 ps). The SRAM inputs were missed by 13.0 ps on
+       signoff-7, worst +4.2 ps). The SRAM inputs were missed by 13.0 ps on
        eco-2 in run signoff-3.
    * - DR-9
      - 8,000 um2 of cells leaves 0.058 um2 for each non-flop cell, so the

@@ -461,7 +461,7 @@ M7 (vertical), each within 20% of its layer's tracks, and none on M4 outside
 the macros' own pins. M5 straps cross each macro's M4 supply pins. The chip
 feeds the M7 straps at the points of a 40 um array for each supply net. Each
 VSS point stands 4 um east and 4 um north of a VDD point, on the neighbouring
-strap of the pair, and both arrays reach to within 10 um of every core edge.
+strap of the pair, and both arrays reach to within 12 um of every core edge.
 This array is a requirement that the block puts on the chip's grid. The
 points, in block coordinates with the die's lower left corner at the origin,
 are these.
@@ -651,9 +651,64 @@ setup budget.
      - 546 egress and 1,088 core
      - 1,634, with one lockup latch
 
+The enable reaches its 19,684 SE pins through the buffers of the repair
+passes, which hold each net to 10% under the slew limit on their estimate.
+The worst SE pin reads 309.0 ps at SS after extraction, on a leaf net of 77
+pins over 74 um of wire, whose resistance sets the transition. The flow
+holds a tree of the enable's own (``SCAN_ENABLE_TREE=1``, leaves of at most
+40 pins, each buffer sized to 150 ps at its loads) and a fanout limit for
+every repair pass (``REPAIR_MAX_FANOUT``). The tree alone moved the same
+kind of leaf to the crossing FIFO's read select, up to 390.9 ps. With both
+and a limit of 40, the flow read 287.9 ps at worst after the eco stage,
+with +3.5 ps of setup slack. Both stay off in release 1.2, whose build had
+started before that run, which has not been through sign-off (record "Scan
+enable: slew at the SE pins").
+
 ``scripts/check_scan_shift.py`` shifts a pattern through every chain of the
 final netlist in Icarus and compares it at ``scan_out``. The floorplan check
 traces the chains on the database in CI.
+
+Thread count
+============
+
+Every stage of the flow runs on ten threads, the count of the release
+build, whatever ``NUM_THREADS`` says, so a plain ``make signoff`` rebuilds
+the released database. No stage tried so far depends on the count, but
+neither tool promises that, and the eco stage, fill and the views were not
+tried. ``NUM_THREADS`` sets only the threads of the
+project's checks and of sign-off, and the count is part of the stages'
+input hash. ``make thread-trial`` reruns one stage with another count from
+the main build's input and compares the two databases as DEF text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Trial
+     - Result
+   * - global placement and scan stitching
+     - 4 against 10 threads
+     - the same database
+   * - legalization and repair
+     - 4 against 10 threads
+     - the same database
+   * - clock tree
+     - 4 against 10 threads
+     - the same database
+   * - global routing and repair
+     - 4 against 10 threads
+     - the same database
+   * - detailed routing
+     - 4 against 10 threads
+     - the same database
+   * - eco, finish and views
+     - not tried
+     - pinned
+
+CI runs synthesis to global placement with the same ten threads. Its placed
+database is therefore the release's, as far as runs on one machine show:
+the ``4_1_gpl.odb`` files of two clean builds on this machine were equal
+byte for byte.
 
 Routing and hand-off
 ====================
@@ -668,13 +723,19 @@ can break spacing to the wires.
 Timing is judged once more on the routed database, with the parasitics
 extracted from its wires and read into the slow and the fast corner. The
 eco stage repairs what routing leaves on those parasitics, negative slack
-at the slow or the fast corner and slew within 6 ps of its limit. It first
-swaps threshold voltages, which changes no
+at the slow or the fast corner and slew over 288 ps. The slew margin is 10%
+of the Liberty limit of 320 ps, the margin of the repair passes of the
+earlier stages, because sign-off's extraction and the chip's wiring around
+the block each move a pin's slew by some percent. The stage first swaps
+threshold voltages, which changes no
 wire, because the R, L and SL cells of one function and size differ only in
-their implant layers. The driver of each pin within 6 ps of the slew limit
-takes SL, setup is repaired by swaps alone, and the cells on a path under
+their implant layers. The driver of each pin over 288 ps takes SL, setup is
+repaired by swaps alone, and the cells on a path under
 the 2 ps hold margin take R while the setup slack through them stays above
-30 ps. When the swaps clear every miss, no wire changes.
+30 ps. When the swaps clear every miss, no wire changes. A pin that the
+swaps leave over 288 ps is reported and not repaired, because repair_design
+on the routed database stops on nets whose global routes reach only part
+of their pins (RSZ-0074).
 
 Only hold misses that the swaps leave get new cells, hold buffers. Setup
 takes no new cells at this stage, because buffering needs global routes
@@ -706,8 +767,10 @@ lose their global routes, which nothing after this stage reads.
    * - LEF abstract
      - ``agg_combiner.lef``
      - ``lef``
-   * - Liberty, one session a corner, without the input drive
-     - ``agg_combiner_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Liberty, one session a corner, without the input drive, late and
+       early
+     - ``agg_combiner_SS.lib``, ``_TT.lib``, ``_FF.lib``, and
+       ``agg_combiner_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
      - ``liberty``
    * - netlist, and the netlist with supplies for LVS
      - ``agg_combiner.v``, ``agg_combiner_pg.v``
@@ -718,6 +781,20 @@ lose their global routes, which nothing after this stage reads.
    * - constraints of each mode, standing alone
      - ``agg_combiner_func.sdc``, ``agg_combiner_shift.sdc``
      - ``sdc``
+
+``write_timing_model`` gives each clocked output one arc, built from the
+latest arrival at the port, and a chip that reads only that model takes the
+same arc for its hold checks. On the block the earliest arrival is 8 to
+19 ps sooner, mostly because the kit's pins carry a lower capacitance for
+early analysis (``rise_capacitance_range``), which speeds every stage of the
+clock tree and the output path. The view stage therefore also writes an
+early model for each corner. It is the late model with each clock to output
+table moved down by the difference between the late and the early arrival
+at the port, less another 1 ps because the table keeps the late driver's
+slope over the load. The chip reads the early model with ``read_liberty
+-min`` and the late one with ``-max``. ``make trial`` holds each probed
+output's early arc to at most 5 ps before the netlist's and never after it,
+and each input's hold arc to at least the netlist's requirement.
 
 The fakeram macros have no layout in the kit. They stay empty cells in the
 GDS, and the chip's own SRAM layout replaces them.

@@ -31,3 +31,14 @@ check-scan:
 .PHONY: clock-paths
 clock-paths:
 	CHECK_DB=$(newest_db) CHECK_SPEF="$(CHECK_SPEF)" $(RUN_OPENROAD) scripts/report_clock_paths.tcl
+
+# the buffers from a port to one pin (REPORT_PIN) with their slews, loads
+# and wires, on a routed database and its parasitics (the eco stage's by
+# default) at REPORT_CORNER
+REPORT_CORNER ?= SS
+REPORT_DB ?= $(FLOW_DIR)/6_eco.odb
+REPORT_SPEF ?= $(FLOW_DIR)/6_eco.spef
+.PHONY: drive-path
+drive-path:
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_PIN='$(REPORT_PIN)' REPORT_CORNER=$(REPORT_CORNER) \
+	  $(RUN_OPENROAD) scripts/report_drive_path.tcl

@@ -3,9 +3,9 @@ Runs
 ====
 
 Each row is one run of the flow on eight threads, and the closing runs
-(synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) on
-ten. The eco-4s, eco-5 and
-eco-6g to eco-6w runs took four or five. Setup slack is at SS and hold at FF. Up to
+(synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
+release 1.2 build (synth-6 to signoff-7) on ten. The eco-4s, eco-5 and
+eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -627,6 +627,162 @@ here is an estimate.
      - DRC and LVS pass
      - 72,295
      - 12,443.2 um2
+   * - se-1
+     - ``a302232`` gpl with the scan enable's own tree (687 buffers, leaves of
+       at most 40 pins), four threads: legal placement
+     - +40.1 ps
+     - +250.9 ps
+     - 0
+     - -0.8 ps
+     - not routed
+     - not routed
+     - 67,144
+     - 11,541.4 um2
+   * - se-1, route
+     - clock tree, global and detailed routing (0 violations); after the eco
+       swaps +3.6 ps and 129 pins over 288 ps, worst 390.9 ps on the crossing
+       FIFO's read select; the eco stage of that form stopped (RSZ-0074)
+     - -7.4 ps
+     - +211.2 ps
+     - -23.1 ps
+     - -12.8 ps
+     - 0
+     - 0
+     - 72,556
+     - 12,485.8 um2
+   * - se-2
+     - the tree and a fanout limit of 40 on every repair pass: legal
+       placement (five threads)
+     - -3.4 ps
+     - +191.8 ps
+     - -46.3 ps
+     - -0.8 ps
+     - not routed
+     - not routed
+     - 67,549
+     - 11,578.8 um2
+   * - se-2, grt
+     - clock tree (-4.8 ps) and global routing
+     - +1.7 ps
+     - +127.8 ps
+     - 0
+     - +5.7 ps core, +12.4 ps egress
+     - 0
+     - not routed
+     - 72,790
+     - 12,501.3 um2
+   * - se-2, eco
+     - detailed routing (-8.5 ps, 0 violations, three threads), then the eco
+       stage: 11 swaps, no wire changed, 0 pins over 288 ps, worst 287.9 ps;
+       no sign-off
+     - +3.5 ps
+     - +160.6 ps
+     - 0
+     - +2.6 ps core, +11.6 ps egress
+     - 0
+     - 0 from the router
+     - 72,790
+     - not read
+   * - thread trials
+     - gpl, place, cts, grt and route of ``a302232`` rerun on four threads
+       from the ten-thread build's inputs: each wrote the same DEF (route
+       53 minutes on four threads)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco-t1
+     - ``make eco-spacing-trial`` on route-7's database, two threads: trial
+       buffers under an M4 clock wire (CTS_NDR_58), held clock metal widened;
+       new wire 0.120 um from the clock wire (rule 0.048 um), 0 other nets
+       changed
+     - +13.0 ps
+     - +217.6 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress
+     - 0
+     - 0 from the router
+     - 72,297
+     - not read
+   * - eco-t2
+     - eco-t1 with ``ECO_WIDEN_HELD=0``: new wire 0.024 um from the clock
+       wire, the rule broken, as it must be
+     - +13.0 ps
+     - +217.6 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress
+     - 0
+     - 0 from the router
+     - 72,297
+     - not read
+   * - synth-6, place-9
+     - release 1.2 build at ``051cdd8``, plain ``make signoff`` in a clean
+       clone (ten threads): synthesis to legal placement, equal to place-8
+     - +40.1 ps
+     - +250.9 ps
+     - 0
+     - -0.8 ps
+     - not routed
+     - not routed
+     - 68,526 after synthesis; 66,985 placed
+     - 11,515.4 um2
+   * - cts-10
+     - clock tree
+     - +3.5 ps
+     - +217.6 ps
+     - 0
+     - +4.6 ps core, +11.9 ps egress
+     - not routed
+     - not routed
+     - 71,468
+     - 12,357.7 um2
+   * - grt-10
+     - global routing
+     - +2.1 ps
+     - +189.5 ps
+     - 0
+     - +9.8 ps core, +12.4 ps egress
+     - 0 (23.60%)
+     - not routed
+     - 72,294
+     - 12,443.1 um2
+   * - route-8
+     - detailed routing, 0 violations (20.5 minutes)
+     - -9.2 ps
+     - +217.6 ps
+     - not read
+     - -1.8 ps
+     - 0
+     - 0
+     - 72,294
+     - 12,443.1 um2
+   * - eco-8
+     - eco stage: 5 swaps (3 for slew at the 10% margin), 1 hold buffer, 2
+       nets routed in 11 s, 0 of 73,526 other nets changed; 45 pins left
+       over 288 ps
+     - +13.0 ps
+     - +217.6 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress
+     - 0
+     - 0
+     - 72,295
+     - 12,443.2 um2
+   * - signoff-7
+     - ``signoff run`` on eco-8, SIGNOFF PASS (29 passed), worst slew
+       298.6 ps at SS; own checks and the placement trial pass
+     - +13.0 ps
+     - +232.4 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress at FF; +14.5 ps core at TT
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -640,4 +796,6 @@ insertion delay", "Feed array for the VSS drop", "SRAM-input hold and the
 eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
 threshold-voltage swaps and pin joins", "Second closing run", "Release
-1.0", "Eco stage: held wiring" and "Third closing run" describe the runs that decided something.
+1.0", "Eco stage: held wiring", "Third closing run", "Eco stage: clock spacing
+trial", "Scan enable: slew at the SE pins" and "Release 1.2" describe the
+runs that decided something.

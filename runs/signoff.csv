@@ -10,8 +10,8 @@ agg_combiner,exceptions,14
 agg_combiner,hold_slack_ns,0.004249
 agg_combiner,max_delays_ns,12.159
 agg_combiner,period_ns,0.909
-agg_combiner,power_mw,71.0006
-agg_combiner,setup_slack_ns,0.005149
+agg_combiner,power_mw,71.0011
+agg_combiner,setup_slack_ns,0.01303
 agg_combiner,synth_cells,68526
 agg_combiner,timed_endpoints,81179
 agg_combiner,wire_length_um,694713

@@ -1,7 +1,10 @@
 #!/bin/bash
-# scripts/thread_trial.sh STAGE THREADS
-# A difference from the main build is reported, not failed. The script
-# fails only when the stage or the comparison cannot run.
+# One stage run again at another thread count, from the same input database
+# as the main build's, and its output compared with the main build's as DEF
+# text. It tells whether the stage's result depends on the thread count; it
+# passes or fails nothing about the design. Exit status 1 means the trial
+# could not run or compare; a difference is reported, not failed.
+#   scripts/thread_trial.sh STAGE THREADS
 set -euo pipefail
 stage=${1:?stage (gpl, place, cts, grt, route, eco or finish)}
 threads=${2:?thread count}
@@ -24,7 +27,7 @@ done
 
 dir=build/thread-trial/$stage-$threads
 rm -rf "$dir"
-mkdir -p "$dir"
+mkdir -p "$dir/reports"
 ln -s "$(realpath "$flow/$input.odb")" "$dir/$input.odb"
 if [ "$stage" = eco ]; then
   ln -s "$(realpath "$flow/6_route.spef")" "$dir/6_route.spef"
@@ -44,7 +47,7 @@ for side in main trial; do
 done
 lines=$(wc -l < "$dir/main.def")
 differing=$(diff "$dir/main.def" "$dir/trial.def" | grep -c '^[<>]' || true)
-main_threads=${RELEASE_THREADS:?the thread count of the main build}
+main_threads=$(cat "$flow/stamps/$stage.threads" 2>/dev/null || echo "an unrecorded number of")
 if [ "$differing" -eq 0 ]; then
   echo "thread trial: $stage at $threads threads ($seconds s) writes the same $lines DEF lines as the main build at $main_threads threads"
 else

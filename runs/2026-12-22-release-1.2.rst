@@ -1,0 +1,72 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 is the build of commit ``051cdd8``: one plain ``make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` in a clean clone, with an empty
+build under a cache folder and an empty home, 20:45 to 22:12. Every stage
+ran on the flow's pinned ten threads. Runs synth-6 to eco-8 and signoff-7
+are this build. Synthesis, global placement, legalization, the clock tree,
+global and detailed routing gave the same reports as the rebuild of release
+1.1 at ``a302232``, and the two global placements were equal byte for byte.
+The eco stage differs from release 1.1's only in its slew margin, and gave
+three more drivers SL cells::
+
+   eco: 5 threshold-voltage swaps (3 for slew, 2 for setup, 0 for hold), listed in build/flow/reports/6_eco_swaps.txt
+   eco: after the swaps, worst setup slack 13.0 ps, worst hold slack -1.8 ps, 45 pins over 288 ps of slew
+   eco: 73526 routed nets held as special wiring in 19 s
+   eco: 0 of the 73526 untouched routed nets changed their wires, 0 of 1935 clock nets
+   eco: result, worst setup slack 13.0 ps, worst hold slack 4.2 ps, 0 slew misses
+   FLOW-WARNING: 45 pins over 288 ps of slew, inside the margin
+
+Sign-off (signoff 1.6d) gave SIGNOFF PASS with 29 checks passed. ``runs/signoff.csv`` differs
+from release 1.1's only in setup slack (+13.03 against +5.15 ps) and power
+(71.0011 against 71.0006 mW). The project's own checks pass: scan shift on
+all 12 chains, reset, clock tree (core 332.3 ps and 58.9 ps of skew at SS),
+SLVT share (18.1% of 72,295 cells), GDS layers and the final floorplan.
+``make trial`` passes with every late arc within 0.4 ps of the netlist,
+every early arc 1.2 to 1.4 ps earlier, and every hold arc equal, and ``make
+trial-broken`` fails on the M8 pin, the missing arc and the early arc made
+20 ps late, as it must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-6)
+     - Release 1.2 (signoff-7)
+   * - core setup WNS at SS
+     - +5.1 ps
+     - +13.0 ps
+   * - egress setup WNS at SS
+     - +232.4 ps
+     - +232.4 ps
+   * - hold WNS at FF
+     - +4.2 ps
+     - +4.2 ps
+   * - worst slew
+     - 309.0 ps at SS
+     - 298.6 ps at SS, 303.4 ps at FF
+   * - cells, cell area
+     - 72,295, 12,443.2 um2
+     - 72,295, 12,443.2 um2
+   * - SLVT share
+     - 18.1%
+     - 18.1%
+
+Release run
+===========
+
+RELEASE_RUN
+
+DRC windows
+===========
+
+DRC_SEEDS
+
+Not run
+=======
+
+The eco stage, fill and the views were not rerun on another thread count.
+Run se-2, which brought the worst slew under 288 ps in the flow, has not
+been through sign-off and is not part of this release.
