@@ -57,7 +57,23 @@ trial-broken`` fails on the M8 pin, the missing arc and the early arc made
 Release run
 ===========
 
-RELEASE_RUN
+``signoff run signoff/agg_combiner.toml --release -j 12 --out
+build/signoff/release`` ran on the same build after signoff-7, 22:13 to
+22:42, with ``signoff/pending`` empty and the clone's ``runs/signoff.csv``
+holding signoff-7's figures. Its last lines, a group a line::
+
+   PASS  slack        36 of 36 items passed, 425 s
+   PASS  electrical   13 of 13 items passed, 419 s
+   PASS  ir           2 of 2 items passed, 784 s
+   PASS  clocks       16 of 16 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  routing      7 of 7 items passed, 920 s
+   PASS  gatesim      24 of 24 items passed, 1145 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS agg_combiner: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.2 is signed off. The record check compared every figure of the
+release run with those of signoff-7 and found them equal within its bars.
 
 DRC windows
 ===========

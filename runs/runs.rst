@@ -783,6 +783,17 @@ here is an estimate.
      - DRC and LVS pass
      - 72,295
      - 12,443.2 um2
+   * - release-1.2
+     - ``signoff run --release`` on the build of eco-8, SIGNOFF PASS (30
+       passed, record check equal to signoff-7)
+     - +13.0 ps
+     - +232.4 ps
+     - 0
+     - +4.2 ps core, +12.4 ps egress at FF
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.

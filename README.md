@@ -21,12 +21,15 @@ clock nets and power straps are left out.
 
 ## Release 1.2
 
-Release 1.2 is commit `051cdd8`, built by one plain `make signoff
-SIGNOFF_ARGS=--record` in a clean clone with an empty build and an empty
+Release 1.2 is commit `051cdd8`, built by one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` (no thread count; the jobs set only
+sign-off's parallelism) in a clean clone with an empty build and an empty
 home (runs synth-6 to eco-8 and signoff-7, record "Release 1.2"). **It is
 signed off:** sign-off (signoff 1.6d) gave SIGNOFF PASS with 29 checks
-passed, RELEASE_VERDICT, and the project's own checks and the placement
-trial of the views pass. Later commits change only records and documents.
+passed, `signoff run --release` on the same build gave SIGNOFF PASS with
+30 passed (its record check equal to signoff-7), and the project's own
+checks and the placement trial of the views pass. Later commits change only records, documents, and
+scripts that no stage reads (the drive-path report and the thread trial).
 
 Closed in this release:
 
@@ -64,6 +67,9 @@ Open:
 - the eco stage's widening of held clock metal keeps new wires a track
   farther than the rule asks, and only M4 under a tree builder's rule was
   exercised.
+
+Earlier releases: 1.1 (commit `276b04f`, record "Third closing run") and
+1.0 (commit `58c2aa7`, record "Release 1.0").
 
 ## Targets and measured results
 
