@@ -673,9 +673,8 @@ Thread count
 
 Every stage of the flow runs on ten threads, the count of the release
 build, whatever ``NUM_THREADS`` says, so a plain ``make signoff`` rebuilds
-the released database. No stage tried so far depends on the count, but
-neither tool promises that, and the eco stage, fill and the views were not
-tried. ``NUM_THREADS`` sets only the threads of the
+the released database. No stage tried depends on the count, but the tools
+do not promise that, and the views were not tried. ``NUM_THREADS`` sets only the threads of the
 project's checks and of sign-off, and the count is part of the stages'
 input hash. ``make thread-trial`` reruns one stage with another count from
 the main build's input and compares the two databases as DEF text.
@@ -701,7 +700,13 @@ the main build's input and compares the two databases as DEF text.
    * - detailed routing
      - 4 against 10 threads
      - the same database
-   * - eco, finish and views
+   * - eco stage
+     - 4 against 10 threads
+     - the same database
+   * - fill and final database
+     - 4 against 10 threads
+     - the same database
+   * - views
      - not tried
      - pinned
 

@@ -83,6 +83,8 @@ DRC_SEEDS
 Not run
 =======
 
-The eco stage, fill and the views were not rerun on another thread count.
+The views were not rerun on another thread count. The eco stage and fill
+of this build, rerun on four threads with ``make thread-trial``, wrote the
+same DEF as the build's ten-thread runs.
 Run se-2, which brought the worst slew under 288 ps in the flow, has not
 been through sign-off and is not part of this release.

@@ -684,9 +684,9 @@ here is an estimate.
      - 72,790
      - not read
    * - thread trials
-     - gpl, place, cts, grt and route of ``a302232`` rerun on four threads
-       from the ten-thread build's inputs: each wrote the same DEF (route
-       53 minutes on four threads)
+     - gpl, place, cts, grt and route of ``a302232``, and eco and finish of
+       the release build, rerun on four threads from the ten-thread build's
+       inputs: each wrote the same DEF (route 53 minutes on four threads)
      - 
      - 
      - 

@@ -1,10 +1,7 @@
 #!/bin/bash
-# One stage run again at another thread count, from the same input database
-# as the main build's, and its output compared with the main build's as DEF
-# text. It tells whether the stage's result depends on the thread count; it
-# passes or fails nothing about the design. Exit status 1 means the trial
-# could not run or compare; a difference is reported, not failed.
-#   scripts/thread_trial.sh STAGE THREADS
+# scripts/thread_trial.sh STAGE THREADS
+# A difference from the main build is reported, not failed. The script
+# fails only when the stage or the comparison cannot run.
 set -euo pipefail
 stage=${1:?stage (gpl, place, cts, grt, route, eco or finish)}
 threads=${2:?thread count}
@@ -47,7 +44,7 @@ for side in main trial; do
 done
 lines=$(wc -l < "$dir/main.def")
 differing=$(diff "$dir/main.def" "$dir/trial.def" | grep -c '^[<>]' || true)
-main_threads=$(cat "$flow/stamps/$stage.threads" 2>/dev/null || echo "an unrecorded number of")
+main_threads=${RELEASE_THREADS:?the thread count of the main build}
 if [ "$differing" -eq 0 ]; then
   echo "thread trial: $stage at $threads threads ($seconds s) writes the same $lines DEF lines as the main build at $main_threads threads"
 else

@@ -35,9 +35,8 @@ Closed in this release:
 
 - every stage of the flow runs on the release's ten threads whatever
   `NUM_THREADS` says, so a plain `make signoff` rebuilds the release.
-  Global placement, legalization, the clock tree, global and detailed
-  routing each gave the same database on four threads as on ten (`make
-  thread-trial`); the eco stage, fill and views were not tried,
+  Every stage from global placement to fill gave the same database on
+  four threads as on ten (`make thread-trial`); the views were not tried,
 - each corner has an early Liberty model besides the late one, with each
   clock-to-output arc at the early arrival. `make trial` bounds the early
   arcs (1.2 to 1.4 ps earlier than the netlist) and the hold arcs (equal
