@@ -78,7 +78,45 @@ release run with those of signoff-7 and found them equal within its bars.
 DRC windows
 ===========
 
-DRC_SEEDS
+Sign-off runs the DRC deck on a sample of the die's 468 windows. On the
+same build the drc group ran three more times, ``signoff run
+signoff/agg_combiner.toml --only drc --seed N -j 1 --out
+build/signoff/drc-seedN`` for N = 1, 2 and 3, beside the release run. Each
+draw covered 94 windows and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Violations
+     - Markers in rules that stock blocks break too (not judged)
+     - Time
+   * - signoff-7 (default draw)
+     - 94 of 468
+     - 0
+     - 65,269 in 14 rules
+     - 916 s
+   * - seed 1
+     - 94 of 468
+     - 0
+     - 66,762 in 14 rules
+     - 2,872 s
+   * - seed 2
+     - 94 of 468
+     - 0
+     - 66,378 in 14 rules
+     - 2,824 s
+   * - seed 3
+     - 94 of 468
+     - 0
+     - 64,699 in 15 rules
+     - 2,739 s
+
+The four draws hold 376 window samples between them. Which windows they
+share was not read, since the clipped layouts carry no window position
+that the reports name, so the number of distinct windows covered is not
+known; it lies between 94 and 376.
 
 Not run
 =======

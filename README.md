@@ -27,8 +27,9 @@ sign-off's parallelism) in a clean clone with an empty build and an empty
 home (runs synth-6 to eco-8 and signoff-7, record "Release 1.2"). **It is
 signed off:** sign-off (signoff 1.6d) gave SIGNOFF PASS with 29 checks
 passed, `signoff run --release` on the same build gave SIGNOFF PASS with
-30 passed (its record check equal to signoff-7), and the project's own
-checks and the placement trial of the views pass. Later commits change only records, documents, and
+30 passed (its record check equal to signoff-7), the drc group passed on
+three further draws of 94 DRC windows each, and the project's own checks
+and the placement trial of the views pass. Later commits change only records, documents, and
 scripts that no stage reads (the drive-path report and the thread trial).
 
 Closed in this release:
