@@ -178,6 +178,9 @@ Bit 255 selects a record (0) or a configuration beat (1).
    * - 0x02
      - STATS
      - one STATS with the counters
+   * - 0x03
+     - STATS_CLEAR
+     - one STATS with the counters, which then restart (release 1.3)
    * - any other
      - unknown
      - one ERROR
@@ -204,7 +207,7 @@ Every egress beat carries a kind code in bits 242:240. Bits 255:243 are zero.
      - response to FLUSH
    * - 4
      - STATS
-     - response to STATS
+     - response to STATS and STATS_CLEAR
    * - 5
      - ERROR
      - response to a configuration beat with an unknown opcode
@@ -266,8 +269,43 @@ Every egress beat carries a kind code in bits 242:240. Bits 255:243 are zero.
      - the current epoch
 
 The six statistics counters are 32 bits wide, wrap at 2\ :sup:`32` and are
-cleared by a core reset. A STATS response holds the counter values at the
-cycle in which the STATS beat leaves ingress.
+cleared by a core reset. An egress reset leaves them as they are. A STATS
+response holds the counter values that are read at the rising edge of
+``core_clk`` at which the response is written into the response queue. That
+edge ends the third core cycle after the cycle in which the beat leaves
+ingress. These cover exactly the records
+accepted before the beat.
+
+Statistics clear
+----------------
+
+STATS_CLEAR (opcode 0x03) lets driver software read the counters without
+tracking their wrap. It is handled exactly as STATS. It waits at ingress
+until every record accepted before it has been merged or installed, and its
+response has kind STATS, the STATS layout, its tag and the current epoch.
+
+The counters are also restarted, at the same edge at which they are read
+into the response. The value of each counter after that edge is the
+increment of the cycle that ends there, and not zero, so every event is
+counted in exactly one response. Because every bank and table walk is idle
+when STATS_CLEAR leaves ingress, no merge, install, eviction or walk emission
+can be counted in that cycle. Only two events can:
+
+- a record accepted in the cycle right after the STATS_CLEAR beat leaves
+  ingress (``in_valid`` held high behind it), which counts 1 in the
+  records-accepted counter after the edge and is therefore reported by the
+  next STATS or STATS_CLEAR, and
+- words that an egress reset drops from the crossing FIFO, which are counted
+  in the dropped counter after the edge.
+
+A STATS_CLEAR response that an egress reset drops from the crossing FIFO or
+the output stage takes its counts with it. Responses leave in order, so the
+loss shows as the missing tag. Summed over every STATS_CLEAR response since
+the last core reset, delivered or dropped, and the counters that a later
+STATS reads, each counter equals the number of its events.
+
+STATS_CLEAR is a revision of the block in release 1.3. The block of release
+1.2 answers opcode 0x03 with ERROR, as any unknown opcode.
 
 Grouping and hashing
 ====================
@@ -331,14 +369,14 @@ runs are merged at a lower rate, but every walk ends within 1,032 core cycles
 of the epoch advance, not counting cycles in which a bank waits for room in its
 emission queue.
 
-STATS waits at ingress, like FLUSH, until every record accepted before it has
-been merged or installed. Its counters then account exactly for the records
-before it. ERROR responses do not wait.
+STATS and STATS_CLEAR wait at ingress, like FLUSH, until every record
+accepted before them has been merged or installed. Their counters then
+account exactly for the records before them. ERROR responses do not wait.
 
 A configuration beat is accepted only when the response queue has room for its
 response. Responses are never dropped, except those that an egress reset finds
 in the crossing FIFO or the output stage, which are dropped like group beats.
-Every opcode other than 0x01 and 0x02, 0x00 included, gives ERROR.
+Every opcode other than 0x01, 0x02 and 0x03, 0x00 included, gives ERROR.
 
 The records-accepted counter counts record beats as they leave ingress toward
 the banks. Configuration beats are not counted. A STATS or ERROR response
@@ -377,6 +415,11 @@ Ordering
      - Order is free.
    * - STATS against records
      - Counters cover exactly the records accepted before STATS.
+   * - STATS_CLEAR against the record right behind it
+     - The record is counted after the clear, in the next response.
+   * - STATS_CLEAR against an egress reset
+     - Words dropped in the cycle of the clear count after it. A dropped
+       STATS_CLEAR response loses its counts.
    * - Responses against each other
      - Leave in the order of their configuration beats.
    * - Responses against group beats

@@ -803,3 +803,135 @@ and each input's hold arc to at least the netlist's requirement.
 
 The fakeram macros have no layout in the kit. They stay empty cells in the
 GDS, and the chip's own SRAM layout replaces them.
+
+Statistics-clear ECO
+====================
+
+Release 1.3 adds STATS_CLEAR (interface specification, section "Statistics
+clear") to the database of release 1.2 as an ECO. The RTL, testbench and
+flow stages of release 1.2 stay as they are, and ``make signoff`` still
+builds and signs off that database. The change lives in
+``eco/stats_clear``. Its RTL, reference model, testbench and test cases are
+patches that make applies to a copy under ``build/eco/stats_clear/copy``.
+The copy is synthesized with the release's synthesis settings, and that
+netlist is the reference for equivalence. The ECO script edits the
+release's final database.
+
+RTL change
+----------
+
+Ingress widens its STATS compare to the opcodes 0x02 and 0x03 by dropping
+the bit-0 term. STATS_CLEAR then waits at the barrier and takes kind STATS.
+A second compare on the pop of a configuration beat is avoided, because
+that pop feeds the worst core path after the clock tree.
+
+The clear is decoded in egress from the request register that writes the
+response queue: valid, kind STATS and opcode bit 0. It reaches the
+counters as an input of ``agg_stats``. In the cycle of the clear each
+counter loads its increment of that cycle in place of the sum. The
+increments are already registered, so the next value is the increment and
+no register is added. Only the dropped counter has an enable, and it loads
+zero when no drop is counted in that cycle.
+
+Netlist change
+--------------
+
+The release's netlist decodes the opcode once, in a few gates that ABC
+shared between the FLUSH and STATS compares. The change there needs no new
+cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate of release 1.2
+     - Change
+   * - XOR2 of the inverted opcode bits 1 and 0, which tells FLUSH or STATS
+       among the opcodes 0x00 to 0x03 and so asks for the barrier
+     - becomes a NAND2 on the same pins (bit 1 or bit 0), so that 0x03
+       also waits
+   * - OR4 that clears bit 0 of the request kind for STATS
+     - its input for opcode bit 0 is joined to its input for inverted bit
+       1, which drops the term, so that 0x03 takes kind 4
+
+The counters take the clear at their D pins. The clear is active low
+(``clear_n``) and also carries the core reset, so that a counter in reset
+loads zero whatever the clear does. The D net of each counter bit is cut
+behind the adder and a gate is put in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Counter bits
+     - Gate at the D pin
+   * - bits that the increment never reaches
+     - AND2 of the old D and ``clear_n``
+   * - bits that the increment reaches (accepted bit 0, merged, installed,
+       evicted and flushed bits 0 to 2, dropped bits 0 to 3)
+     - AO21 of the old D and ``clear_n``, or the increment bit in the
+       clear cycle, which a NOR2 (NOR3 for dropped, with the drop valid)
+       makes from the increment register's inverted output and ``clear_n``
+
+``clear_n`` is an OR5 of the inverted request valid, the inverted kind bit
+2, a NAND2 of the inverted kind bits 1 and 0, the inverted opcode bit 0 and
+the core reset of egress. Its distribution is built by the script, since
+one net to 192 counter bits repeats the wire-limited slews that the scan
+enable showed (doc section "Scan"). A root buffer drives two buffers for
+each counter, one at the centre of bits 0 to 15 and their increment gates
+(at most 20 loads) and one at the centre of bits 16 to 31 (16 loads).
+
+.. list-table:: Cell estimate, written before the script
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - clear decode (NAND2, OR5)
+     - 2
+   * - root buffer
+     - 1
+   * - counter buffers, two for each of six counters
+     - 12
+   * - gates at the D pins, one for each counter bit
+     - 192
+   * - increment gates (NOR2 or NOR3)
+     - 17
+   * - total
+     - 224
+
+The ECO's own sign-off allows at most twice the estimate as added cells,
+448. Hold buffers that a repair adds count there too.
+
+Steps of the script
+-------------------
+
+The final database of release 1.2 is filled, so the script removes the
+filler first and restores it last. It then makes the edits above, finding
+every object by query from the register names, which synthesis keeps.
+Each new cell starts at the centre of the pins that it drives, and
+detailed placement moves only the new cells into free sites, with every
+other cell locked. The nets that the change touches lose their wires, and
+are routed globally and in detail while every other net is held as special
+wiring, as in the eco stage. The script then extracts parasitics and
+repairs the change's timing by threshold-voltage swaps, and a further
+routing round follows only if a swap did not clear it. Filler is placed
+again by the finish stage's script, which also repeats its check of
+unfilled sites, and the GDS and the hand-off views are written from the
+result.
+
+Release 1.2 has no spare cells, so the ECO is an all-layer change. A
+metal-only ECO would need spare cells placed before routing, which release
+1.2 lacks.
+
+Sign-off of the ECO
+-------------------
+
+``signoff/agg_combiner_stats_clear.toml`` includes the same locked limits
+and adds a ``[frozen]`` table against release 1.2's final database. Ports,
+pins, pin order, outline, placement and the clock tree must be unchanged.
+Equivalence is proved against the copy's synthesized netlist, and every
+own check runs on the ECO's database and netlist. Its goals are no start
+cell moved and at most 448 cells added, and it records the nets rerouted.
+The LEF abstract of the ECO must equal release 1.2's in pins and outline,
+which ``make eco-lef-compare`` shows, and ``make trial`` runs on the ECO's
+views.
