@@ -146,3 +146,87 @@ sign-off check or a script that has not been run yet say so.
      - Detailed routing of the next pass (route-2, no violation left by the
        router), and sign-off's routing check (passes on route-2 in run
        signoff-1)
+
+Statistics-clear ECO
+====================
+
+The plan of the statistics-clear ECO (release 1.3) was reviewed in the same
+way, by a reviewer who had no part in it and read the requirements, the
+change's plan, the interface specification, the implementation plan and the
+frozen RTL. The plan was fixed as below. The bench runs named here are
+those of the ECO's copy, which carries the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Clear at the wrong edge. STATS_CLEAR leaves ingress at T, but the
+       payload is built from the counters when egress writes the request
+       (T+3). Clearing at T zeroes the counters before they are read, and
+       100 records ahead of the request appear in no response. A clear flag
+       carried from ingress would add registers.
+     - serious
+     - Read and clear at one edge, the one that writes the response into
+       the response queue (request valid, kind STATS, opcode bit 0). Each
+       counter's next value is that cycle's increment. No register is
+       added, and the interface specification names the edge.
+     - ``config`` (STATS_CLEAR after 100 records returns 100, the next
+       STATS returns zero), ``random`` seeds 1 and 2 (sum identity over
+       106 and 127 STATS_CLEAR responses), and sign-off's equivalence of
+       the ECO against the copy's synthesis (STATUS)
+   * - ECO-2
+     - Egress reset eats a STATS_CLEAR response held in the crossing FIFO
+       with ``out_ready`` low. The counters have restarted, so its counts
+       are gone from every later response.
+     - serious
+     - The specification states that such a response takes its counts with
+       it and that the missing tag shows the loss. The identity holds over
+       delivered and lost responses.
+     - ``egress_reset`` (response held in the FIFO, egress reset, the next
+       STATS shows only the 20 records after the clear edge and the 2
+       counted drops)
+   * - ECO-3
+     - Only two events can meet the clear edge, because the barrier idles
+       every bank and walk first. A test of each kind of event passes
+       vacuously, and the clear-to-zero fault is caught only by a record
+       right behind the request.
+     - medium
+     - The specification states which events can meet the clear edge (a
+       record right behind STATS_CLEAR and dropped words).
+     - ``config`` (12 trials of STATS_CLEAR with a record behind it and
+       ``in_valid`` held high, counted in the next response), and
+       ``egress_reset`` (release of the egress reset stepped from 5 core
+       cycles before to 5 after the STATS_CLEAR beat, and its assertion
+       from 12 before to 3 before, sums checked in every trial). The
+       clear-to-zero fault of the ECO's configuration fails ``collide``,
+       ``config``, ``egress_reset`` and both ``random`` runs.
+   * - ECO-4
+     - One clear net to 192 counter bits on lower metal repeats the 77-pin
+       and 132-pin nets that read 309 and 391 ps, and the eco stage's swaps
+       cannot fix wire-limited slew.
+     - medium
+     - The ECO script builds the distribution. A root buffer drives two
+       buffers for each counter, each at the centre of at most 20 loads.
+     - The ECO's slew report of every pin of the new cells against 288 ps
+       (STATUS), and sign-off's electrical check on the ECO (STATUS)
+   * - ECO-5
+     - The final database is filled, so new cells and any repair buffers
+       cannot be legalized.
+     - low
+     - Filler is removed first and placed again last by the finish stage's
+       script, which repeats its check of unfilled sites.
+     - The ECO stage's log (filler removed, new cells within 1.0 um of their
+       targets) and the finish log of the ECO (STATUS), and sign-off's
+       placement and frozen checks on the ECO (STATUS)
+
+Lesser findings: new cases go inside the existing twelve runs, and the
+random unknown opcode no longer draws 0x03. The ingress decode widens its
+STATS compare, which in the netlist turns one XOR2 into a NAND2 and drops
+one input of an OR4, rather than adding a compare on the pop of a
+configuration beat, which feeds the worst core path after the clock tree.

@@ -912,9 +912,16 @@ Each new cell starts at the centre of the pins that it drives, and
 detailed placement moves only the new cells into free sites, with every
 other cell locked. The nets that the change touches lose their wires, and
 are routed globally and in detail while every other net is held as special
-wiring, as in the eco stage. The script then extracts parasitics and
-repairs the change's timing by threshold-voltage swaps, and a further
-routing round follows only if a swap did not clear it. Filler is placed
+wiring, as in the eco stage. The new cells sit where filler was, under
+wires that passed over the filler, so every net with M1 or M2 metal over a
+new cell, or within six M2 tracks of its ends along the row, is rerouted
+with the change. Held wiring next to a rerouted wire can still leave it no
+legal way. The nets that such violations name are then written out, and
+the stage starts again from the release database with them open too,
+because a second detailed route in one session stopped on DRT-0218 and
+DRT-0053. The stage allows three attempts. The script then extracts
+parasitics and repairs the change's timing by threshold-voltage swaps,
+which change no wire. Filler is placed
 again by the finish stage's script, which also repeats its check of
 unfilled sites, and the GDS and the hand-off views are written from the
 result.

@@ -363,15 +363,20 @@ foreach net $touched_nets {
   dict set touched [$net getName] $net
 }
 
-# held wires on M1 and M2 over a new cell would block its pins, since the
-# new cells sit where filler was. Such nets are rerouted with the change.
+# held wires on M1 and M2 over a new cell or near its ends would block its
+# pins or break end-of-line spacing to the new wires, since the new cells
+# sit where filler was. Such nets are rerouted with the change. The margin
+# is six M2 tracks along the row and one across it.
+set margin_x 216
+set margin_y 36
+set row_height [[[lindex $added 0] getBBox] getDY]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
 set rows [dict create]
 foreach inst $added {
   set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - 54}] [expr {[$box xMax] + 54}] [$box yMin] [$box yMax]]
+  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $margin_x}] [expr {[$box xMax] + $margin_x}] \
+    [expr {[$box yMin] - $margin_y}] [expr {[$box yMax] + $margin_y}]]
 }
-set row_height [[lindex $added 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -392,8 +397,8 @@ foreach net [$block getNets] {
         set layer [[$shape getTechLayer] getName]
       }
       if {$layer ni {M1 M2}} continue
-      set low [expr {[$shape yMin] - [$shape yMin] % $row_height - $row_height}]
-      for {set row $low} {$row <= [$shape yMax]} {incr row $row_height} {
+      set low [expr {$row_origin + (([$shape yMin] - $row_origin) / $row_height - 1) * $row_height}]
+      for {set row $low} {$row <= [$shape yMax] + $row_height} {incr row $row_height} {
         if {![dict exists $rows $row]} continue
         foreach box [dict get $rows $row] {
           lassign $box x0 x1 y0 y1
@@ -411,49 +416,64 @@ foreach net [$block getNets] {
     incr crossing
   }
 }
-puts "stats clear: $crossing nets cross the new cells on M1 or M2 and are rerouted too"
-# a round reroutes the open nets with every other net held. The nets that
-# a round's violations name join the open nets of the next, since held
-# wiring next to a new pin can leave no legal way in.
-set drc_report $reports/stats_clear_drc.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  set cleared 0
-  dict for {name net} $touched {
-    if {[$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+puts "stats clear: $crossing nets pass over or beside the new cells on M1 or M2 and are rerouted too"
+# nets that the violations of an earlier attempt named are open from the
+# start, since a second detailed route in one session stopped on DRT-0218
+# and DRT-0053
+set open_file $flow_dir/stats_clear_open_nets.txt
+set named_before 0
+if {[file exists $open_file]} {
+  set stream [open $open_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { flow_error "no net $name, named in $open_file" }
+    dict set touched $name $net
+    incr named_before
   }
-  puts "stats clear: round $round, [dict size $touched] nets open, wires taken off $cleared"
+  close $stream
+}
+puts "stats clear: $named_before nets named by an earlier attempt's violations are open too"
 
-  # guides from a global route of the whole block, which sees every net's
-  # demand. The held nets lose theirs again in hold_wires.
-  global_route -congestion_report_file $reports/stats_clear_congestion.rpt
+set cleared 0
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "stats clear: [dict size $touched] nets open, wires taken off $cleared"
 
-  set held [hold_wires $touched]
-  clear_access_points
-  set route_started [clock seconds]
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates -verbose 1
-  puts "stats clear: round $round, detailed routing took [expr {[clock seconds] - $route_started}] s"
-  release_wires $held
+# guides from a global route of the whole block, which sees every net's
+# demand. The held nets lose theirs again in hold_wires.
+global_route -congestion_report_file $reports/stats_clear_congestion.rpt
 
-  set violations [route_violations $drc_report]
-  puts "stats clear: round $round, $violations routing violations"
-  if {$violations == 0} break
+set held [hold_wires $touched]
+clear_access_points
+set drc_report $reports/stats_clear_drc.rpt
+set route_started [clock seconds]
+detailed_route -output_drc $drc_report -droute_end_iter 20 -save_guide_updates -verbose 1
+puts "stats clear: detailed routing took [expr {[clock seconds] - $route_started}] s"
+release_wires $held
+
+# held wiring beside a new wire can leave it no legal way. The nets that
+# the violations name are written for the next attempt.
+set violations [route_violations $drc_report]
+puts "stats clear: $violations routing violations"
+if {$violations > 0} {
   set stream [open $drc_report]
   set named [regexp -all -inline -line {net:(\S+)} [read $stream]]
   close $stream
-  set added_nets 0
+  set names {}
   foreach {match name} $named {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $touched $name]} continue
-    dict set touched $name $net
-    incr added_nets
+    if {![dict exists $touched $name] && $name ni $names} { lappend names $name }
   }
-  puts "stats clear: round $round, $added_nets nets named by the violations join the open nets"
-}
-if {$violations > 0} {
+  if {[llength $names]} {
+    set stream [open $open_file a]
+    puts $stream [join $names \n]
+    close $stream
+    flow_error "$violations routing violations, [llength $names] held nets named by them join the open nets of the next attempt"
+  }
   write_db $flow_dir/6_eco_failed.odb
-  flow_error "routing the change ends with $violations violations (see $drc_report)"
+  flow_error "routing the change ends with $violations violations on open nets only (see $drc_report)"
 }
 if {![design_is_routed]} {
   flow_error "nets are left unrouted after the change"
