@@ -916,10 +916,17 @@ wiring, as in the eco stage. The new cells sit where filler was, under
 wires that passed over the filler, so every net with M1 or M2 metal over a
 new cell, or within six M2 tracks of its ends along the row, is rerouted
 with the change. Held wiring next to a rerouted wire can still leave it no
-legal way. The nets that such violations name are then written out, and
-the stage starts again from the release database with them open too,
-because a second detailed route in one session stopped on DRT-0218 and
-DRT-0053. The stage allows three attempts. The script then extracts
+legal way, and the router judges its new wires against held wiring by
+fewer rules than against its own, so corner spacing to a held wire passes
+the router. Once the wires are released, the script therefore checks the
+layout around every open net again with the router's checker
+(``check_drc``), in tiles of 20 um read with 2 um of margin, and counts a
+violation only between an open and a held net. The checker also reports
+pairs that sign-off passes, 18 of them on the release database. The nets that
+the router's or the checker's violations name are written out, and the
+stage starts again from the release database with them open too, because
+a second detailed route in one session stopped on DRT-0218 and DRT-0053.
+The stage allows five attempts. The script then extracts
 parasitics and repairs the change's timing by threshold-voltage swaps,
 which change no wire. Filler is placed
 again by the finish stage's script, which also repeats its check of

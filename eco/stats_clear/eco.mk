@@ -54,13 +54,13 @@ $(STAMPS)/sc_edit: | $(STAMPS)/finish
 	rm -f $@
 	mkdir -p $(SC_FLOW)/logs $(SC_FLOW)/reports
 	rm -f $(SC_FLOW)/stats_clear_open_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	  if ECO_START=$(FLOW_DIR)/final.odb ECO_START_SPEF=$(FLOW_DIR)/6_eco.spef $(SC_ENV) \
 	    $(RUN_STAGE) eco/stats_clear/eco.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_$$attempt.log; then \
 	    break; \
 	  fi; \
 	  grep -q "join the open nets of the next attempt" $(SC_FLOW)/logs/7_stats_clear_$$attempt.log; \
-	  test $$attempt -lt 3; \
+	  test $$attempt -lt 5; \
 	done
 	$(SC_ENV) $(RUN_STAGE) eco/stats_clear/repair.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_repair.log
 	echo $(sc_edit_hash) > $@
