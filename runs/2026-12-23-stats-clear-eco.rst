@@ -77,6 +77,36 @@ the eight nets of the four pairs, four of which were already open. The
 stamp of the stage on the build of release 1.2 was written by hand after
 sc-4, so the make recipe's two attempts run first in the release build.
 
+Sign-off of sc-4 and the router's blind spot
+============================================
+
+The ECO configuration was run on sc-4 after the finish stage and the views
+(run signoff-sc-1, signoff 1.6d, six jobs, without ``--record``). Frozen,
+equivalence against the copy's synthesis, rtl, structure, placement, slack,
+electrical, clocks, power, ir, lvs, gatesim, bench, coverage, mutants and
+the goals passed. Routing and DRC failed::
+
+   FAIL  routing      6 of 8 items passed, 1826 s
+           fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt: u_egress/u_resp_queue/_0175_ and u_egress/u_resp_queue/net5761 at 198.462 12.861 um, ...
+           fail rules/Corner_Spacing/M3: 8 in .../routing/violations.txt: ...
+   FAIL  drc          3 of 4 items passed, 1994 s
+           fail rule/M3.S.6: 3 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (204.11, 32.30) in agg_combiner, ...
+
+Each of the 12 pairs is a rerouted net beside a held one. The router had
+reported no violation, because it judges its new wires against held
+wiring, which is special wiring in the round, by fewer rules than against
+its own. The router's checker (``check_drc``) on the released layout finds
+the pair at 198.46, 12.85 um in a 20 um tile in 6 s. On the release
+database the same checker also reports 18 pairs between held nets that
+sign-off passes, and spacing within single nets at tile edges.
+
+In run sc-5 the 31 nets of these pairs and of sc-3's were open from the
+start. The router again reported none, and the checker found 5 new pairs,
+one of them between two open nets that the router had routed and judged
+itself, the rest between an open and a held net. The script now checks the
+tiles around every open net once the wires are released, counts only a
+pair of an open and a held net, and opens the held net in the next attempt.
+
 Timing and slew
 ===============
 
@@ -112,4 +142,7 @@ Noticed and left
 - The finish stage renamed 17 nets apart from instances, because the script
   gives each increment gate's output net the gate's own name.
 - The first attempt of the stage always ends with the same four violation
-  pairs, so the stage takes two attempts, about 12 minutes each.
+  pairs, and the checker adds more, so the stage takes several attempts of
+  about 12 minutes each.
+- The checker's reports between open nets that the router judged itself
+  are not counted. Sign-off's routing and DRC checks decide them.

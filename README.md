@@ -121,8 +121,12 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database (16.9 minutes in the CI of the landing of release 1.1's records). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
-| `make signoff` | every stage to the GDS and the views, then the whole `signoff run` in both modes with the project's own checks beside it; about two hours. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database, beside design, testbench, coverage, mutants and the clear-to-zero fault of the statistics-clear ECO's configuration on its patched copy (16.9 minutes in the CI of the landing of release 1.2, before the ECO's checks were added). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
+| `make signoff` | every stage to the GDS and the views of release 1.2, then the statistics-clear ECO and its views (release 1.3), then the whole `signoff run` of each configuration with the project's own checks beside each; about three hours. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make stats-clear`, `stats-clear-views` | the ECO of release 1.3 under `build/eco/stats_clear/`: the patched copy of the sources (`sc_copy`), its synthesis with the release's settings (`sc_synth`), the ECO script on release 1.2's final database (`sc_edit`, up to five attempts), filler and the unfilled-site check (`sc_finish`), the GDS and the hand-off views |
+| `make stats-clear-signoff` | `signoff run signoff/agg_combiner_stats_clear.toml` with the project's own checks on the ECO's database and netlist |
+| `make stats-clear-lef-compare` | the ECO's LEF abstract against release 1.2's, pin by pin and the outline; `make stats-clear-lef-compare-broken` must see it fail on a pin moved by one track |
+| `make stats-clear-trial` | `make trial` on the views of release 1.3 |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | `build/flow/final.gds`, streamed with the seven-layer layer map, then checked for M8, M9, V7 and V8 shapes |
@@ -150,7 +154,8 @@ GNU make and Python 3.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages |
 | `scripts/` | platform derivation and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.2 and of the ECO, their shared part, locked limits and open items |
+| `eco/stats_clear/` | the statistics-clear ECO: RTL and bench patches, the ECO script, its repair step, its make rules and the clear-to-zero fault |
 | `tests/faults/` | deliberate faults that the testbench must catch |
 | `doc/` | implementation plan, interface specification, integration notes for the chip, design review |
 | `runs/` | run table, run records and pictures |
