@@ -132,7 +132,7 @@ stats-clear-checks:
 
 # what CI runs of the ECO: the copy's design, bench, mutants and faults
 stats-clear-function: sc_copy platform
-	signoff run signoff/agg_combiner_stats_clear.toml -j 6 --only design,bench,mutants,faults \
+	signoff run signoff/agg_combiner_stats_clear.toml -j 6 --only design,bench,coverage,mutants,faults \
 	  --out build/signoff/stats_clear_function
 
 # pins and outline of the ECO's abstract against release 1.2's
