@@ -6,8 +6,9 @@ Release 1.3 adds STATS_CLEAR (opcode 0x03) to the final database of release
 1.2 as an all-layer ECO. The RTL change is a patch to a copy, and the copy's
 synthesis is the reference for equivalence. The ECO script
 (``eco/stats_clear/eco.tcl``, then ``repair.tcl``) edits the database by
-query from the register names. Runs sc-1 to sc-4 were made on the build of
-release 1.2 (``build-closing8``, the database of eco-8), at ten threads.
+query from the register names. Runs sc-1 to sc-5 were made on the build of
+release 1.2 (the database of eco-8), and sc-6 in the release build of 1.3,
+all at ten threads.
 
 Netlist change
 ==============
@@ -107,6 +108,47 @@ itself, the rest between an open and a held net. The script now checks the
 tiles around every open net once the wires are released, counts only a
 pair of an open and a held net, and opens the held net in the next attempt.
 
+Release build
+=============
+
+A clean clone of ``67f5f70`` with an empty build and an empty home ran
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12``. Synthesis to the
+views of release 1.2 repeated release 1.2's stage hashes (floorplan
+``1c345995``, pdn ``3e07adde``, gpl ``c4b10da5``, finish ``f74bbf2d``), and
+its final DEF is byte-equal to that of release 1.2's build. The
+run was stopped before the ECO stage once sc-4's sign-off had shown the
+corner-spacing pairs, the clone was moved to ``95d2644``, which adds the
+script's check, and ``make signoff`` ran again. The ECO stage (sc-6) took two
+attempts::
+
+   stats clear: 1052 nets open, wires taken off 828
+   stats clear: 7 routing violations
+   ...
+   stats clear: 4 nets named by an earlier attempt's violations are open too
+   stats clear: 0 routing violations
+   stats clear: 53 tiles around the open nets checked in 178 s, 0 violations between an open and a held net
+   stats clear: result, worst setup slack 13.0 ps, worst hold slack 5.3 ps, 0 slew misses
+
+Its final DEF is byte-equal to that of sc-4. Sign-off of the same build::
+
+   SIGNOFF PASS agg_combiner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   FAIL  routing      6 of 8 items passed, 1685 s
+   FAIL  drc          3 of 4 items passed, 1474 s
+   SIGNOFF FAIL agg_combiner_stats_clear (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, record
+
+signoff-8 (release 1.2's configuration) wrote the same figures to
+``runs/signoff.csv`` as signoff-7. signoff-sc-2 found the same 12 pairs as
+signoff-sc-1. The script's check had run and found none, so it does not
+see what sign-off sees. The checker in a session of its own, on the
+database of sc-4, found the pair at 198.46, 12.85 um, so the in-session
+check most likely reads the router's state of that session, in which the
+held nets are still special wiring. This was not confirmed. The own checks
+on the ECO's database and netlist pass: scan shift on all 12 chains,
+four-state reset, clock tree (insertion and skew within 350 and 80 ps at
+SS, TT and FF), SLVT share 18.1% of 72,519 cells, GDS layers and floorplan.
+The LEF abstract of sc-6 equals release 1.2's in 548 pins, 616 shapes and
+the outline.
+
 Timing and slew
 ===============
 
@@ -135,6 +177,16 @@ Timing and slew
 Hold moved because rerouted neighbour nets changed their wires. The worst
 new-cell slew is on an input driven by an existing register of the crossing
 FIFO, and every pin of the clear's distribution reads less.
+
+Not done or not checked
+=======================
+
+- Routing and DRC of the ECO fail (pending list). The next step is the
+  checker in a session of its own between attempts.
+- ``make stats-clear-trial`` ran on the views of sc-4 and not again on
+  those of sc-6, whose database is byte-equal.
+- The ECO's check was never seen to fail on a bad input, because the only
+  bad layouts it met were the ones it did not see.
 
 Noticed and left
 ================

@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow on eight threads, and the closing runs
 (synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
 release 1.2 build (synth-6 to signoff-7) on ten. The eco-4s, eco-5 and
-eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. Setup slack is at SS and hold at FF. Up to
+eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-6 took ten. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -794,6 +794,105 @@ here is an estimate.
      - DRC and LVS pass
      - 72,295
      - 12,443.2 um2
+   * - sc-1
+     - statistics-clear ECO on eco-8 (release 1.2), nets of the new cells
+       open; stopped by hand with 18 router violations on M2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 (router)
+     - 72,519
+     - 
+   * - sc-2
+     - ECO with the nets over the new cells open (840); 7 router
+       violations, second route in the session stopped on DRT-0218
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 (router)
+     - 72,519
+     - 
+   * - sc-3
+     - ECO with the nets over or beside the new cells open (1,052); the
+       same 7 violations, second route stopped on DRT-0053
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7 (router)
+     - 72,519
+     - 
+   * - sc-4
+     - ECO, a new session with the nets named by sc-3 open (1,056); routed,
+       no swap needed, worst new-cell slew 261.1 ps
+     - +13.0 ps
+     - 
+     - 0
+     - +5.3 ps
+     - 0
+     - 0 (router)
+     - 72,519
+     - 
+   * - signoff-sc-1
+     - ``signoff run`` of the ECO configuration on sc-4: frozen, equiv,
+       slack, electrical, goals pass; routing (12 corner-spacing pairs on
+       M2 and M3) and DRC (3 M3.S.6 markers) fail
+     - +13.0 ps
+     - 
+     - 0
+     - 
+     - 0
+     - 12 pairs (sign-off routing), 3 (DRC)
+     - 72,519
+     - 
+   * - sc-5
+     - ECO with the 31 nets of the sign-off's and sc-3's pairs open (1,068);
+       the router's checker then found 5 pairs around the change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 (router), 5 pairs (checker)
+     - 72,519
+     - 
+   * - sc-6
+     - ECO in the release build of 1.3, two attempts; DEF byte-equal to sc-4
+     - +13.0 ps
+     - 
+     - 0
+     - +5.3 ps
+     - 0
+     - 0 (router), 0 (in-session checker)
+     - 72,519
+     - 
+   * - signoff-8
+     - ``signoff run`` of release 1.2's configuration in the release build
+       of 1.3, SIGNOFF PASS (29 passed), figures equal to signoff-7
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.2 ps core at FF
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
+   * - signoff-sc-2
+     - ``signoff run`` of the ECO's configuration on sc-6, SIGNOFF FAIL (28
+       passed): routing and DRC as signoff-sc-1; own checks pass
+     - +13.0 ps
+     - not read
+     - 0
+     - +5.3 ps core at FF, +14.5 ps at TT
+     - 0
+     - 12 pairs (routing), 3 (DRC); LVS passes
+     - 72,519
+     - 12,463.5 um2
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -808,5 +907,5 @@ eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
 threshold-voltage swaps and pin joins", "Second closing run", "Release
 1.0", "Eco stage: held wiring", "Third closing run", "Eco stage: clock spacing
-trial", "Scan enable: slew at the SE pins" and "Release 1.2" describe the
-runs that decided something.
+trial", "Scan enable: slew at the SE pins", "Release 1.2" and
+"Statistics-clear ECO" describe the runs that decided something.

@@ -19,6 +19,79 @@ channel. The `core_clk` tree is drawn in black and the `egress_clk` tree in
 red, heavy where a net carries an eighth or more of its clock's sinks. Leaf
 clock nets and power straps are left out.
 
+## Release 1.3
+
+Release 1.3 is release 1.2 with one functional change made as an ECO:
+configuration opcode 0x03 (STATS_CLEAR) reads the six statistics counters
+and restarts them at the edge that writes its response (interface
+specification, section "Statistics clear"). The RTL, testbench and flow
+stages of release 1.2 are unchanged, so `make signoff` still builds and
+signs off release 1.2's database. It then applies the ECO in
+`eco/stats_clear/`: the RTL, model, testbench and case patches go to a copy
+under `build/eco/stats_clear/copy`, whose synthesis with the release's
+settings is the reference for equivalence, and the ECO script edits
+release 1.2's final database. Release 1.2 has no spare cells, and a
+metal-only ECO needs spare cells placed before routing, so this is an
+all-layer ECO. It has its own sign-off configuration,
+`signoff/agg_combiner_stats_clear.toml`, with the same locked limits, a
+`[frozen]` table against release 1.2's final database (ports, pins, pin
+order, outline, placement and clock tree) and its own goals.
+
+Release 1.3 is built by commits `95d2644` and `6dca7a3` (flow
+unchanged between them) in a clean clone with an empty build and an empty
+home. The clone was made at `67f5f70` and started with one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, which rebuilt release 1.2 from
+synthesis to its views with every stage hash equal to release 1.2's and a
+final DEF byte-equal to release 1.2's. It was
+stopped before the ECO stage, moved to `95d2644`, which changes only the
+ECO's script, and `make signoff` was run again, so the ECO stage ran once,
+from its first attempt (record "Statistics-clear ECO", runs sc-6,
+signoff-8 and signoff-sc-2).
+
+**Release 1.2 is signed off again** by that build: signoff-8 gave SIGNOFF
+PASS with 29 checks passed and its recorded figures equal to signoff-7.
+**Release 1.3 is not signed off.** signoff-sc-2 gave SIGNOFF FAIL with 28
+checks passed and two failed, routing (12 corner-spacing pairs on M2 and M3)
+and DRC (3 M3.S.6 markers), both at pairs of a rerouted and a held net.
+Both stand in `signoff/pending` with their cause, so the configuration's
+verdict with the pending list is OPEN.
+
+| Target of the ECO | Goal | Measured | Run |
+|---|---|---|---|
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged from release 1.2's final database | all six pass | signoff-sc-2 |
+| equivalence against the copy's synthesis | proved | passes (scan_en = 0) | signoff-sc-2 |
+| cells moved | 0 | 0 | signoff-sc-2 |
+| cells added | at most 448 (twice the plan's 224) | 224, none removed, 1 resized (the XOR2 that became a NAND2) | signoff-sc-2 |
+| nets rerouted | recorded | 998 | signoff-sc-2 |
+| core setup WNS (SS) | 0 | +13.0 ps, as release 1.2 | signoff-sc-2 |
+| hold WNS | 0 | +5.3 ps at FF, +14.5 ps at TT, +25.9 ps at SS | signoff-sc-2 |
+| slew (SS, FF) | 320 ps | 298.6 ps, 303.4 ps, the release's scan-enable pin; 261.1 ps at worst on a pin of a new cell (flow extraction) | signoff-sc-2, sc-6 |
+| routing, DRC | no violation | **12 corner-spacing pairs, 3 M3.S.6 markers** (pending) | signoff-sc-2 |
+| testbench, coverage, mutants, the clear-to-zero fault | sign-off's bars | pass; 100% lines and branches, 29 of 30 and 18 of 20 mutants; the fault is caught | signoff-sc-2 |
+| own checks on the ECO | scan shift, reset, clock tree, SLVT share, GDS layers, floorplan | all pass (SLVT 18.1% of 72,519 cells) | own checks of the release build |
+| LEF abstract | pins and outline of release 1.2 | 548 pins, 616 shapes and the outline equal | `make stats-clear-lef-compare` on the release build |
+| placement trial | as release 1.2 | passes with release 1.2's figures | `make stats-clear-trial` on sc-4, whose DEF sc-6 repeats byte for byte |
+| power, IR drop | estimate; at most 2.5% | 71.0 mW; 2.16% | signoff-sc-2 |
+
+The ECO stage took two attempts in the release build, about 10 minutes each
+(edit, placement, routing and the check), and its repair step made no swap.
+`signoff run --release` on both configurations of the build is recorded in
+the record "Statistics-clear ECO".
+
+Open in release 1.3, besides release 1.2's items below:
+
+- routing and DRC at 12 pairs of a rerouted and a held net. The router does
+  not judge its new wires against held wiring by the corner-spacing rule,
+  and the script's check in the same session did not see them either. A
+  check in a session of its own finds them, and is the next step,
+- the ECO stage reroutes 998 nets for 224 cells, because the new cells sit
+  where filler was, under wires that passed over it,
+- the release's layout picture is kept: the ECO's cells lie in the egress
+  area and change nothing at this scale,
+- the dropped-count half of the clear-to-zero fault is caught only at one
+  offset of the egress reset, and three mutants survive in unchanged logic
+  (bank idle and pipeline credit and init logic), as in release 1.2.
+
 ## Release 1.2
 
 Release 1.2 is commit `051cdd8`, built by one `make signoff
