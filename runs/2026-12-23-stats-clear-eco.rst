@@ -139,10 +139,17 @@ Its final DEF is byte-equal to that of sc-4. Sign-off of the same build::
 signoff-8 (release 1.2's configuration) wrote the same figures to
 ``runs/signoff.csv`` as signoff-7. signoff-sc-2 found the same 12 pairs as
 signoff-sc-1. The script's check had run and found none, so it does not
-see what sign-off sees. The checker in a session of its own, on the
-database of sc-4, found the pair at 198.46, 12.85 um, so the in-session
-check most likely reads the router's state of that session, in which the
-held nets are still special wiring. This was not confirmed. The own checks
+see what sign-off sees. The same check in a session of its own (run sc-6c, the
+script's two procedures on sc-6's routed database, with the 992 nets whose
+DEF entry changed as the open nets) found 13 pairs in the same 53 tiles in
+about 3 minutes, the 12 of sign-off and one more on M3 at 233.41, 52.97 um::
+
+   FRESH 53 tiles, 13 violations between an open and a held net
+   V {Corner Spacing} M2 198.4600 12.8520 198.4630 12.8700 {u_egress/u_resp_queue/_0175_ u_egress/u_resp_queue/net5761}
+
+So the in-session check reads the router's state of that session, in which
+the held nets are still special wiring, and the check must run in a session
+of its own. The own checks
 on the ECO's database and netlist pass: scan shift on all 12 chains,
 four-state reset, clock tree (insertion and skew within 350 and 80 ps at
 SS, TT and FF), SLVT share 18.1% of 72,519 cells, GDS layers and floorplan.
@@ -185,8 +192,9 @@ Not done or not checked
   checker in a session of its own between attempts.
 - ``make stats-clear-trial`` ran on the views of sc-4 and not again on
   those of sc-6, whose database is byte-equal.
-- The ECO's check was never seen to fail on a bad input, because the only
-  bad layouts it met were the ones it did not see.
+- The ECO's in-session check was never seen to fail on a bad input. Run
+  in a session of its own (sc-6c) it finds the pairs, which is the next
+  step, not yet in the stage.
 
 Noticed and left
 ================

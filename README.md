@@ -82,8 +82,9 @@ Open in release 1.3, besides release 1.2's items below:
 
 - routing and DRC at 12 pairs of a rerouted and a held net. The router does
   not judge its new wires against held wiring by the corner-spacing rule,
-  and the script's check in the same session did not see them either. A
-  check in a session of its own finds them, and is the next step,
+  and the script's check in the same session did not see them either. The
+  same check in a session of its own finds them (13 pairs, run sc-6c), and
+  is the next step,
 - the ECO stage reroutes 998 nets for 224 cells, because the new cells sit
   where filler was, under wires that passed over it,
 - the release's layout picture is kept: the ECO's cells lie in the egress
