@@ -91,7 +91,9 @@ Open in release 1.3, besides release 1.2's items below:
   area and change nothing at this scale,
 - the dropped-count half of the clear-to-zero fault is caught only at one
   offset of the egress reset, and three mutants survive in unchanged logic
-  (bank idle and pipeline credit and init logic), as in release 1.2.
+  (bank idle and pipeline credit and init logic). Release 1.2's draw also
+  caught 29 of 30 and 18 of 20; whether its survivors are the same was not
+  compared.
 
 ## Release 1.2
 
