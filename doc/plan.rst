@@ -918,18 +918,20 @@ new cell, or within six M2 tracks of its ends along the row, is rerouted
 with the change. Held wiring next to a rerouted wire can still leave it no
 legal way, and the router judges its new wires against held wiring by
 fewer rules than against its own, so corner spacing to a held wire passes
-the router. Once the wires are released, the script therefore checks the
-layout around every open net again with the router's checker
+the router. Once the script has written the routed database, a second
+script in a session of its own (``eco/stats_clear/check.tcl``) therefore
+checks the layout around every open net again with the router's checker
 (``check_drc``), in tiles of 20 um read with 2 um of margin, and counts a
-violation only between an open and a held net. The checker also reports
-pairs that sign-off passes, 18 of them on the release database. The nets that
-the router's or the checker's violations name are written out, and the
-stage starts again from the release database with them open too, because
-a second detailed route in one session stopped on DRT-0218 and DRT-0053.
-The stage allows five attempts. The script then extracts
+violation only between an open and a held net. In the ECO's own session
+the checker reads the router's state, in which held wiring is still
+special wiring, and found none of the pairs that sign-off found. The
+checker also reports pairs that sign-off passes, 18 of them on the release
+database. The nets that the router's or the checker's violations name are
+written out, and the stage starts again from the release database with
+them open too, because a second detailed route in one session stopped on
+DRT-0218 and DRT-0053. The stage allows six attempts. It then extracts
 parasitics and repairs the change's timing by threshold-voltage swaps,
-which change no wire. Filler is placed
-again by the finish stage's script, which also repeats its check of
+which change no wire. Filler is placed again by the finish stage's script, which also repeats its check of
 unfilled sites, and the GDS and the hand-off views are written from the
 result.
 

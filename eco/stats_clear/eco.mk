@@ -14,7 +14,7 @@ sc_copy_hash := $(call hash,scripts/eco_copy.py $(SC_SOURCES) $(SC_PATCHES),)
 sc_synth_hash := $(call hash,$(RTL) eco/stats_clear/design.patch flow/config.mk constraints/func.sdc,$(platform_hash) $(DONT_USE_CELLS))
 
 # the ECO script starts from release 1.2's final database
-sc_edit_hash := $(call hash,flow/common.tcl flow/eco_route.tcl eco/stats_clear/eco.tcl eco/stats_clear/repair.tcl constraints/func.sdc,$(finish_hash))
+sc_edit_hash := $(call hash,flow/common.tcl flow/eco_route.tcl eco/stats_clear/eco.tcl eco/stats_clear/check.tcl eco/stats_clear/repair.tcl constraints/func.sdc,$(finish_hash))
 sc_finish_hash := $(call hash,flow/common.tcl flow/finish.tcl constraints/func.sdc,$(sc_edit_hash))
 sc_gds_hash := $(call hash,scripts/stream_gds.py scripts/check_gds_layers.py,$(sc_finish_hash))
 sc_views_hash := $(call hash,flow/common.tcl flow/views.tcl,$(sc_finish_hash))
@@ -54,13 +54,15 @@ $(STAMPS)/sc_edit: | $(STAMPS)/finish
 	rm -f $@
 	mkdir -p $(SC_FLOW)/logs $(SC_FLOW)/reports
 	rm -f $(SC_FLOW)/stats_clear_open_nets.txt
-	for attempt in 1 2 3 4 5; do \
+	rm -f $(SC_FLOW)/logs/7_stats_clear_*.log
+	for attempt in 1 2 3 4 5 6; do \
 	  if ECO_START=$(FLOW_DIR)/final.odb ECO_START_SPEF=$(FLOW_DIR)/6_eco.spef $(SC_ENV) \
-	    $(RUN_STAGE) eco/stats_clear/eco.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_$$attempt.log; then \
+	    $(RUN_STAGE) eco/stats_clear/eco.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_$$attempt.log && \
+	    $(SC_ENV) $(RUN_STAGE) eco/stats_clear/check.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_check_$$attempt.log; then \
 	    break; \
 	  fi; \
-	  grep -q "join the open nets of the next attempt" $(SC_FLOW)/logs/7_stats_clear_$$attempt.log; \
-	  test $$attempt -lt 5; \
+	  cat $(SC_FLOW)/logs/7_stats_clear_*$$attempt.log | grep -q "join the open nets of the next attempt"; \
+	  test $$attempt -lt 6; \
 	done
 	$(SC_ENV) $(RUN_STAGE) eco/stats_clear/repair.tcl 2>&1 | tee $(SC_FLOW)/logs/7_stats_clear_repair.log
 	echo $(sc_edit_hash) > $@

@@ -125,80 +125,6 @@ proc centre {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# the router judges its new wires against held wiring by fewer rules, and
-# corner spacing to held wires was first seen by sign-off (run sc-4). The
-# layout around every open net is therefore checked with the router's
-# checker once the wires are released, in tiles of 20 um, each read with
-# 2 um of margin so that no shape is cut at the edge of the part that is
-# judged. The checker also reports spacing within one net and between nets
-# that sign-off passes, 18 pairs on the release database and one pair of
-# open nets that the router had judged itself (run sc-5), so only a
-# violation between an open and a held net counts.
-proc open_net_tiles {nets tile} {
-  set tiles [dict create]
-  dict for {name net} $nets {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    foreach bterm [$net getBTerms] {
-      foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-    }
-    if {![llength $xs]} continue
-    set x_low [expr {([tcl::mathfunc::min {*}$xs] - 1000) / $tile}]
-    set x_high [expr {([tcl::mathfunc::max {*}$xs] + 1000) / $tile}]
-    set y_low [expr {([tcl::mathfunc::min {*}$ys] - 1000) / $tile}]
-    set y_high [expr {([tcl::mathfunc::max {*}$ys] + 1000) / $tile}]
-    for {set column $x_low} {$column <= $x_high} {incr column} {
-      for {set row $y_low} {$row <= $y_high} {incr row} {
-        dict set tiles "$column $row" 1
-      }
-    }
-  }
-  return [lsort [dict keys $tiles]]
-}
-
-# violations between an open and a held net, as type, layer, box and nets
-proc tile_violations {tiles tile rim nets report} {
-  set found {}
-  foreach key $tiles {
-    lassign $key column row
-    set x0 [expr {$column * $tile}]
-    set y0 [expr {$row * $tile}]
-    file delete $report
-    drt::check_drc -box [list [expr {$x0 - $rim}] [expr {$y0 - $rim}] [expr {$x0 + $tile + $rim}] [expr {$y0 + $tile + $rim}]] \
-      -output_file $report
-    if {![file exists $report]} { flow_error "check_drc wrote no report for the tile at $x0 $y0" }
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set pattern {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-    foreach {match type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern $text] {
-      set x [expr {($x1 + $x2) * 500}]
-      set y [expr {($y1 + $y2) * 500}]
-      if {$x < $x0 || $x >= $x0 + $tile || $y < $y0 || $y >= $y0 + $tile} continue
-      set pair {}
-      foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
-        if {$name ni $pair} { lappend pair $name }
-      }
-      set open 0
-      foreach name $pair {
-        if {[dict exists $nets $name]} { incr open }
-      }
-      if {[llength $pair] != 2 || $open != 1} continue
-      lappend found [list $type $layer $x1 $y1 $x2 $y2 [lsort $pair]]
-    }
-  }
-  return [lsort -unique $found]
-}
-
 set added {}
 set targets [dict create]
 set rewired {}
@@ -508,6 +434,11 @@ if {[file exists $open_file]} {
 }
 puts "stats clear: $named_before nets named by an earlier attempt's violations are open too"
 
+# the open nets, for the check of the layout around them
+set stream [open $flow_dir/stats_clear_touched_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+
 set cleared 0
 dict for {name net} $touched {
   if {[$net getWire] eq "NULL"} continue
@@ -549,30 +480,6 @@ if {$violations > 0} {
   write_db $flow_dir/6_eco_failed.odb
   flow_error "routing the change ends with $violations violations on open nets only (see $drc_report)"
 }
-set check_tile 20000
-set check_rim 2000
-set tiles [open_net_tiles $touched $check_tile]
-set check_started [clock seconds]
-set new_violations [tile_violations $tiles $check_tile $check_rim $touched $reports/stats_clear_check.rpt]
-set stream [open $reports/stats_clear_check_new.txt w]
-foreach violation $new_violations { puts $stream $violation }
-close $stream
-puts "stats clear: [llength $tiles] tiles around the open nets checked in [expr {[clock seconds] - $check_started}] s, [llength $new_violations] violations between an open and a held net"
-if {[llength $new_violations]} {
-  set names {}
-  foreach violation $new_violations {
-    foreach name [lindex $violation 6] {
-      if {![dict exists $touched $name] && $name ni $names} { lappend names $name }
-    }
-  }
-  if {[llength $names]} {
-    set stream [open $open_file a]
-    puts $stream [join $names \n]
-    close $stream
-  }
-  flow_error "[llength $new_violations] violations around the change, [llength $names] held nets named by them join the open nets of the next attempt"
-}
-
 if {![design_is_routed]} {
   flow_error "nets are left unrouted after the change"
 }

@@ -199,7 +199,7 @@ GNU make and Python 3.
 |---|---|
 | `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database, beside design, testbench, coverage, mutants and the clear-to-zero fault of the statistics-clear ECO's configuration on its patched copy (16.9 minutes in the CI of the landing of release 1.2, before the ECO's checks were added). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
 | `make signoff` | every stage to the GDS and the views of release 1.2, then the statistics-clear ECO and its views (release 1.3), then the whole `signoff run` of each configuration with the project's own checks beside each; about three hours. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make stats-clear`, `stats-clear-views` | the ECO of release 1.3 under `build/eco/stats_clear/`: the patched copy of the sources (`sc_copy`), its synthesis with the release's settings (`sc_synth`), the ECO script on release 1.2's final database (`sc_edit`, up to five attempts), filler and the unfilled-site check (`sc_finish`), the GDS and the hand-off views |
+| `make stats-clear`, `stats-clear-views` | the ECO of release 1.3 under `build/eco/stats_clear/`: the patched copy of the sources (`sc_copy`), its synthesis with the release's settings (`sc_synth`), the ECO script on release 1.2's final database (`sc_edit`, up to six attempts, each checked by `eco/stats_clear/check.tcl` in a session of its own), filler and the unfilled-site check (`sc_finish`), the GDS and the hand-off views |
 | `make stats-clear-signoff` | `signoff run signoff/agg_combiner_stats_clear.toml` with the project's own checks on the ECO's database and netlist |
 | `make stats-clear-lef-compare` | the ECO's LEF abstract against release 1.2's, pin by pin and the outline; `make stats-clear-lef-compare-broken` must see it fail on a pin moved by one track |
 | `make stats-clear-trial` | `make trial` on the views of release 1.3 |
