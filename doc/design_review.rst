@@ -179,7 +179,7 @@ those of the ECO's copy, which carries the patched testbench.
      - ``config`` (STATS_CLEAR after 100 records returns 100, the next
        STATS returns zero), ``random`` seeds 1 and 2 (sum identity checked at
        106 and 126 STATS_CLEAR responses), and sign-off's equivalence of
-       the ECO against the copy's synthesis (passes in signoff-sc-2)
+       the ECO against the copy's synthesis (passes in signoff-sc-4)
    * - ECO-2
      - Egress reset eats a STATS_CLEAR response held in the crossing FIFO
        with ``out_ready`` low. The counters have restarted, so its counts
@@ -206,7 +206,7 @@ those of the ECO's copy, which carries the patched testbench.
        from 12 before to 3 before, sums checked in every trial). The
        clear-to-zero fault of the ECO's configuration fails ``collide``,
        ``config``, ``egress_reset`` and both ``random`` runs, and sign-off's
-       fault check sees it caught (signoff-sc-2).
+       fault check sees it caught (signoff-sc-4).
    * - ECO-4
      - One clear net to 192 counter bits on lower metal repeats the 77-pin
        and 132-pin nets that read 309 and 391 ps, and the eco stage's swaps
@@ -215,8 +215,8 @@ those of the ECO's copy, which carries the patched testbench.
      - The ECO script builds the distribution. A root buffer drives two
        buffers for each counter, each at the centre of at most 20 loads.
      - The ECO's slew report of every pin of the new cells against 288 ps
-       (261.1 ps at worst, run sc-6), and sign-off's electrical check on the
-       ECO (passes in signoff-sc-2)
+       (261.1 ps at worst, run sc-7), and sign-off's electrical check on the
+       ECO (passes in signoff-sc-4)
    * - ECO-5
      - The final database is filled, so new cells and any repair buffers
        cannot be legalized.
@@ -224,9 +224,9 @@ those of the ECO's copy, which carries the patched testbench.
      - Filler is removed first and placed again last by the finish stage's
        script, which repeats its check of unfilled sites.
      - The ECO stage's log (filler removed, new cells within 1.0 um of their
-       targets) and the finish log of the ECO (every site filled, run sc-6), and
+       targets) and the finish log of the ECO (every site filled, run sc-7), and
        sign-off's placement and frozen checks on the ECO (both pass in
-       signoff-sc-2)
+       signoff-sc-4)
 
 Lesser findings: new cases go inside the existing twelve runs, and the
 random unknown opcode no longer draws 0x03. The ingress decode widens its

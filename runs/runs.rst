@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow on eight threads, and the closing runs
 (synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
 release 1.2 build (synth-6 to signoff-7) on ten. The eco-4s, eco-5 and
-eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-6 took ten. Setup slack is at SS and hold at FF. Up to
+eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7 took ten. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -893,7 +893,98 @@ here is an estimate.
      - 12 pairs (routing), 3 (DRC); LVS passes
      - 72,519
      - 12,463.5 um2
-
+   * - sc-6c
+     - the router's checker in a session of its own on sc-6's routed
+       database: 13 pairs between an open and a held net, the 12 of
+       signoff-sc-2 and one more
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13 pairs (checker)
+     - 72,519
+     - 
+   * - sc-7
+     - ECO in the release build of 1.3 with the check in a session of its
+       own: four attempts (13, 3, 0 pairs), 1,072 nets open, no swap
+     - +13.0 ps
+     - 
+     - 0
+     - +4.9 ps
+     - 0
+     - 0 (router), 0 pairs (checker)
+     - 72,519
+     - 
+   * - signoff-9
+     - ``signoff run`` of release 1.2's configuration in the release build
+       of 1.3 (sc-7), SIGNOFF PASS (29 passed)
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.2 ps core at FF
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
+   * - signoff-sc-3
+     - ``signoff run`` of the ECO's configuration on sc-7, SIGNOFF FAIL (28
+       passed): routing and DRC fail only on their pending rows, under
+       which nothing failed
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.9 ps core at FF
+     - 0
+     - 0 (routing), 0 (DRC)
+     - 72,519
+     - 12,463.5 um2
+   * - signoff-10
+     - ``signoff run`` of release 1.2's configuration, the second ``make
+       signoff`` of the build with the pending list empty, SIGNOFF PASS
+       (29 passed), figures equal to signoff-7
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.2 ps core at FF
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
+   * - signoff-sc-4
+     - ``signoff run`` of the ECO's configuration on sc-7, SIGNOFF PASS
+       (30 passed); own checks, LEF compare and the placement trial pass
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.9 ps core at FF, +14.5 ps at TT
+     - 0
+     - DRC and LVS pass
+     - 72,519
+     - 12,463.5 um2
+   * - release-1.3
+     - ``signoff run --release`` of the ECO's configuration on the build of
+       sc-7, SIGNOFF PASS (31 passed, record check equal to signoff-sc-4)
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.9 ps core at FF
+     - 0
+     - DRC and LVS pass
+     - 72,519
+     - 12,463.5 um2
+   * - release-1.2b
+     - ``signoff run --release`` of release 1.2's configuration on the
+       build of sc-7, SIGNOFF PASS (30 passed, record check equal to
+       signoff-7)
+     - +13.0 ps
+     - not read
+     - 0
+     - +4.2 ps core at FF
+     - 0
+     - DRC and LVS pass
+     - 72,295
+     - 12,443.2 um2
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
 

@@ -37,56 +37,57 @@ all-layer ECO. It has its own sign-off configuration,
 `[frozen]` table against release 1.2's final database (ports, pins, pin
 order, outline, placement and clock tree) and its own goals.
 
-Release 1.3 is built by commits `95d2644` and `6dca7a3` (flow
-unchanged between them) in a clean clone with an empty build and an empty
-home. The clone was made at `67f5f70` and started with one `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`, which rebuilt release 1.2 from
-synthesis to its views with every stage hash equal to release 1.2's and a
-final DEF byte-equal to release 1.2's. It was
-stopped before the ECO stage, moved to `95d2644`, which changes only the
-ECO's script, and `make signoff` was run again, so the ECO stage ran once,
-from its first attempt (record "Statistics-clear ECO", runs sc-6,
-signoff-8 and signoff-sc-2).
+Release 1.3 is commit `c0baa94` (flow and ECO scripts), with commit
+`51e24a5`, which empties the pending list, built in a clean clone with an
+empty build and an empty home. The clone was made at `1699739` and ran
+`make finish gds views`, which rebuilt release 1.2 from synthesis to its
+views with every stage hash equal to release 1.2's. It was then moved to
+`c0baa94`, which changes only the ECO's scripts and documents, and ran
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`: the ECO stage (run
+sc-7), its views, both sign-offs and the own checks. Routing and DRC of the
+ECO then failed only on their pending rows, which named nothing that still
+failed; the rows were removed (`51e24a5`) and `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=7` ran again on the same build, which
+rebuilt nothing (record "Statistics-clear ECO", runs sc-7, signoff-10 and
+signoff-sc-4).
 
-**Release 1.2 is signed off again** by that build: signoff-8 gave SIGNOFF
-PASS with 29 checks passed and its recorded figures equal to signoff-7.
-**Release 1.3 is not signed off.** signoff-sc-2 gave SIGNOFF FAIL with 28
-checks passed and two failed, routing (12 corner-spacing pairs on M2 and M3)
-and DRC (3 M3.S.6 markers), both at pairs of a rerouted and a held net.
-Both stand in `signoff/pending` with their cause, so the configuration's
-verdict with the pending list is OPEN.
+**Release 1.3 is signed off**: signoff-sc-4 gave SIGNOFF PASS with 30
+checks passed, `[frozen]` and equivalence against the copy's synthesis
+among them. **Release 1.2 is signed off again** by the same `make signoff`:
+signoff-10 gave SIGNOFF PASS with 29 checks passed and its recorded figures
+equal to signoff-7. `signoff run --release` on both configurations of the
+same build then gave SIGNOFF PASS: release 1.3 with 31 checks passed
+(its record check equal to signoff-sc-4's figures) and release 1.2 with 30
+(record equal to signoff-7).
 
 | Target of the ECO | Goal | Measured | Run |
 |---|---|---|---|
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged from release 1.2's final database | all six pass | signoff-sc-2 |
-| equivalence against the copy's synthesis | proved | passes (scan_en = 0) | signoff-sc-2 |
-| cells moved | 0 | 0 | signoff-sc-2 |
-| cells added | at most 448 (twice the plan's 224) | 224, none removed, 1 resized (the XOR2 that became a NAND2) | signoff-sc-2 |
-| nets rerouted | recorded | 998 | signoff-sc-2 |
-| core setup WNS (SS) | 0 | +13.0 ps, as release 1.2 | signoff-sc-2 |
-| hold WNS | 0 | +5.3 ps at FF, +14.5 ps at TT, +25.9 ps at SS | signoff-sc-2 |
-| slew (SS, FF) | 320 ps | 298.6 ps, 303.4 ps, the release's scan-enable pin; 261.1 ps at worst on a pin of a new cell (flow extraction) | signoff-sc-2, sc-6 |
-| routing, DRC | no violation | **12 corner-spacing pairs, 3 M3.S.6 markers** (pending) | signoff-sc-2 |
-| testbench, coverage, mutants, the clear-to-zero fault | sign-off's bars | pass; 100% lines and branches, 29 of 30 and 18 of 20 mutants; the fault is caught | signoff-sc-2 |
-| own checks on the ECO | scan shift, reset, clock tree, SLVT share, GDS layers, floorplan | all pass (SLVT 18.1% of 72,519 cells) | own checks of the release build |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged from release 1.2's final database | all six pass | signoff-sc-4 |
+| equivalence against the copy's synthesis | proved | passes (scan_en = 0) | signoff-sc-4 |
+| cells moved | 0 | 0 | signoff-sc-4 |
+| cells added | at most 448 (twice the plan's 224) | 224, none removed, 1 resized (the XOR2 that became a NAND2) | signoff-sc-4 |
+| nets rerouted | recorded | 1,020 | signoff-sc-4 |
+| core setup WNS (SS) | 0 | +13.0 ps, as release 1.2 | signoff-sc-4 |
+| hold WNS | 0 | +4.9 ps at FF, +14.5 ps at TT, +25.9 ps at SS | signoff-sc-4 |
+| slew (SS, FF) | 320 ps | 298.6 ps, 303.4 ps, the release's scan-enable pin; 261.1 ps at worst on a pin of a new cell (flow extraction) | signoff-sc-4, sc-7 |
+| routing, DRC | no violation | 0 router violations, 0 rule violations; DRC 0 on the 94 windows of the default draw | signoff-sc-4 |
+| testbench, coverage, mutants, the clear-to-zero fault | sign-off's bars | pass; 100% lines and branches, 29 of 30 and 18 of 20 mutants; the fault is caught | signoff-sc-4 |
+| own checks on the ECO | scan shift, reset, clock tree, SLVT share, GDS layers, floorplan | all pass (SLVT 18.1% of 72,519 cells; core clock insertion 332.3 ps, skew 58.9 ps at SS) | own checks of the release build |
 | LEF abstract | pins and outline of release 1.2 | 548 pins, 616 shapes and the outline equal | `make stats-clear-lef-compare` on the release build |
-| placement trial | as release 1.2 | passes with release 1.2's figures | `make stats-clear-trial` on sc-4, whose DEF sc-6 repeats byte for byte |
-| power, IR drop | estimate; at most 2.5% | 71.0 mW; 2.16% | signoff-sc-2 |
+| placement trial | as release 1.2 | passes with release 1.2's figures | `make stats-clear-trial` on the views of sc-7 |
+| power, IR drop | estimate; at most 2.5% | 71.0 mW; 2.17% | signoff-sc-4 |
 
-The ECO stage took two attempts in the release build, about 10 minutes each
-(edit, placement, routing and the check), and its repair step made no swap.
-`signoff run --release` on both configurations of the build is recorded in
-the record "Statistics-clear ECO".
+The ECO stage took four attempts and 40.5 minutes in the release build:
+after each, the router's checker reads the written database in a session
+of its own and opens the held nets that a violation names for the next
+attempt (13, then 3, then 0 pairs of a rerouted and a held net). Its repair
+step made no swap.
 
 Open in release 1.3, besides release 1.2's items below:
 
-- routing and DRC at 12 pairs of a rerouted and a held net. The router does
-  not judge its new wires against held wiring by the corner-spacing rule,
-  and the script's check in the same session did not see them either. The
-  same check in a session of its own finds them (13 pairs, run sc-6c), and
-  is the next step,
-- the ECO stage reroutes 998 nets for 224 cells, because the new cells sit
-  where filler was, under wires that passed over it,
+- the ECO stage reroutes 1,020 nets for 224 cells, because the new cells
+  sit where filler was, under wires that passed over it, and the check
+  opens more held nets in each attempt,
 - the release's layout picture is kept: the ECO's cells lie in the egress
   area and change nothing at this scale,
 - the dropped-count half of the clear-to-zero fault is caught only at one
@@ -197,7 +198,7 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database, beside design, testbench, coverage, mutants and the clear-to-zero fault of the statistics-clear ECO's configuration on its patched copy (16.9 minutes in the CI of the landing of release 1.2, before the ECO's checks were added). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database, beside design, testbench, coverage, mutants and the clear-to-zero fault of the statistics-clear ECO's configuration on its patched copy (16.9 minutes in the CI of the landing of release 1.2, before the ECO's checks were added; 20.0 minutes for `.ci/run` in a clean clone of `c0baa94` with an empty home, run at low priority beside the ECO stage of the release build). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
 | `make signoff` | every stage to the GDS and the views of release 1.2, then the statistics-clear ECO and its views (release 1.3), then the whole `signoff run` of each configuration with the project's own checks beside each; about three hours. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make stats-clear`, `stats-clear-views` | the ECO of release 1.3 under `build/eco/stats_clear/`: the patched copy of the sources (`sc_copy`), its synthesis with the release's settings (`sc_synth`), the ECO script on release 1.2's final database (`sc_edit`, up to six attempts, each checked by `eco/stats_clear/check.tcl` in a session of its own), filler and the unfilled-site check (`sc_finish`), the GDS and the hand-off views |
 | `make stats-clear-signoff` | `signoff run signoff/agg_combiner_stats_clear.toml` with the project's own checks on the ECO's database and netlist |
