@@ -254,6 +254,24 @@ each with its own ``--out``::
 
 These are runs release-1.3 and release-1.2b.
 
+DRC on further seeds
+====================
+
+The drc group of the ECO's configuration ran on the same build with
+``--seed 1``, ``2`` and ``3``, each with its own ``--out`` and five jobs::
+
+   PASS  drc          3 of 3 items passed, 659 s
+           note: the deck ran on 94 of the die's 468 windows; --seed draws others
+           note: 66677 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 647 s
+           note: 66388 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  drc          3 of 3 items passed, 622 s
+           note: 64700 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Each draw of 94 windows found 0 violations. Which windows the draws share,
+and whether together with the default draw they cover the change, was not
+read; the routing check, which passed, covers the whole die.
+
 Timing and slew
 ===============
 
@@ -299,7 +317,7 @@ Not done or not checked
   and both sign-offs by ``make signoff`` at ``c0baa94`` and ``51e24a5``, in
   the same clone and build. The stage hashes decide what reruns, and the
   moves changed no input of release 1.2's stages.
-- The drc group on further seeds: see "DRC on further seeds" below.
+- Which windows the four DRC draws covered (see "DRC on further seeds").
 
 Noticed and left
 ================

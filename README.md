@@ -37,9 +37,9 @@ all-layer ECO. It has its own sign-off configuration,
 `[frozen]` table against release 1.2's final database (ports, pins, pin
 order, outline, placement and clock tree) and its own goals.
 
-Release 1.3 is commit `c0baa94` (flow and ECO scripts), with commit
-`51e24a5`, which empties the pending list, built in a clean clone with an
-empty build and an empty home. The clone was made at `1699739` and ran
+Release 1.3 is commit `51e24a5`: the flow and ECO scripts of `c0baa94`
+with the pending list emptied, built in a clean clone with an empty build
+and an empty home. The clone was made at `1699739` and ran
 `make finish gds views`, which rebuilt release 1.2 from synthesis to its
 views with every stage hash equal to release 1.2's. It was then moved to
 `c0baa94`, which changes only the ECO's scripts and documents, and ran
@@ -70,7 +70,7 @@ same build then gave SIGNOFF PASS: release 1.3 with 31 checks passed
 | core setup WNS (SS) | 0 | +13.0 ps, as release 1.2 | signoff-sc-4 |
 | hold WNS | 0 | +4.9 ps at FF, +14.5 ps at TT, +25.9 ps at SS | signoff-sc-4 |
 | slew (SS, FF) | 320 ps | 298.6 ps, 303.4 ps, the release's scan-enable pin; 261.1 ps at worst on a pin of a new cell (flow extraction) | signoff-sc-4, sc-7 |
-| routing, DRC | no violation | 0 router violations, 0 rule violations; DRC 0 on the 94 windows of the default draw | signoff-sc-4 |
+| routing, DRC | no violation | 0 router violations, 0 rule violations; DRC 0 on the 94 windows of the default draw and 0 on each of seeds 1, 2 and 3 | signoff-sc-4; drc group with `--seed` |
 | testbench, coverage, mutants, the clear-to-zero fault | sign-off's bars | pass; 100% lines and branches, 29 of 30 and 18 of 20 mutants; the fault is caught | signoff-sc-4 |
 | own checks on the ECO | scan shift, reset, clock tree, SLVT share, GDS layers, floorplan | all pass (SLVT 18.1% of 72,519 cells; core clock insertion 332.3 ps, skew 58.9 ps at SS) | own checks of the release build |
 | LEF abstract | pins and outline of release 1.2 | 548 pins, 616 shapes and the outline equal | `make stats-clear-lef-compare` on the release build |
