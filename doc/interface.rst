@@ -180,7 +180,7 @@ Bit 255 selects a record (0) or a configuration beat (1).
      - one STATS with the counters
    * - 0x03
      - STATS_CLEAR
-     - one STATS with the counters, which then restart (release 1.3)
+     - one STATS with the counters, which then restart (releases 1.3 and 2.0)
    * - any other
      - unknown
      - one ERROR
@@ -304,8 +304,10 @@ loss shows as the missing tag. Summed over every STATS_CLEAR response since
 the last core reset, delivered or dropped, and the counters that a later
 STATS reads, each counter equals the number of its events.
 
-STATS_CLEAR is a revision of the block in release 1.3. The block of release
-1.2 answers opcode 0x03 with ERROR, as any unknown opcode.
+STATS_CLEAR was added in release 1.3 and is kept in release 2.0, which
+carries it in its RTL. The blocks of releases 1.3 and 2.0 answer opcode 0x03
+with a clear. The block of release 1.2 answers it with ERROR, as any unknown
+opcode.
 
 Grouping and hashing
 ====================

@@ -11,6 +11,7 @@ SLOTS = 256
 
 OP_FLUSH = 0x01
 OP_STATS = 0x02
+OP_STATS_CLEAR = 0x03
 
 KIND_EVICT = 1
 KIND_FLUSH = 2
@@ -148,6 +149,8 @@ class Combiner:
                 self.flush(tag)
             elif opcode == OP_STATS:
                 self.stats(tag)
+            elif opcode == OP_STATS_CLEAR:
+                self.stats_clear(tag)
             else:
                 self.error(tag, opcode)
         else:
@@ -218,6 +221,11 @@ class Combiner:
         for index, value in enumerate(values):
             beat |= value << (32 + 32 * index)
         self._emit(STREAM_RESPONSE, beat)
+
+    def stats_clear(self, tag):
+        """STATS, after which the counters restart, so every later event is reported by the next response."""
+        self.stats(tag)
+        self.counters = dict.fromkeys(self.COUNTERS, 0)
 
     def error(self, tag, opcode):
         self._emit(STREAM_RESPONSE, tag | opcode << 16 | self.epoch << 224 | KIND_ERROR << 240)
@@ -364,6 +372,17 @@ def collide_scenario():
         scenario.send(scenario.random_record(draw.choice(pool + trio)))
     scenario.send(scenario.random_config(0x00))
     scenario.flush_and_stats()
+
+    # STATS_CLEAR with records right behind it
+    scenario.send(scenario.random_config(OP_STATS_CLEAR))
+    for _ in range(60):
+        scenario.send(scenario.random_record(draw.choice(pool)))
+    scenario.send(scenario.random_config(OP_STATS_CLEAR))
+    for _ in range(20):
+        scenario.send(scenario.random_record(draw.choice(pool)))
+    scenario.barrier()
+    scenario.send(scenario.random_config(OP_STATS_CLEAR))
+    scenario.flush_and_stats()
     return scenario
 
 
@@ -469,7 +488,26 @@ def self_check():
     # unknown opcode
     model = Combiner()
     model.beat(config_beat(0x7F, 0x1234, mask(224), 0x7F))
+    model.beat(config_beat(0x00, 0x1235))
     check_equal(beats(model)[0], 0x1234 | 0x7F << 16 | KIND_ERROR << 240, "ERROR response")
+    check_equal(beats(model)[1], 0x1235 | KIND_ERROR << 240, "ERROR for opcode 0x00")
+
+    # counters restart at STATS_CLEAR
+    model = Combiner()
+    for key in (1, 2, 1):
+        model.beat(record_beat(key, key, 1, 0, 0))
+    model.egress_reset(3)
+    model.beat(config_beat(OP_STATS_CLEAR, 0x50))
+    model.beat(record_beat(2, 5, 1, 0, 0))
+    model.beat(config_beat(OP_STATS, 0x51))
+    model.beat(config_beat(OP_STATS_CLEAR, 0x52))
+    model.beat(config_beat(OP_STATS, 0x53))
+    cleared, after, cleared_again, empty = beats(model)
+    check_equal(cleared, 0x50 | 3 << 32 | 1 << 64 | 2 << 96 | 3 << 192 | KIND_STATS << 240,
+                "STATS_CLEAR reports the counts before it")
+    check_equal(after, 0x51 | 1 << 32 | 1 << 64 | KIND_STATS << 240, "STATS counts from the clear")
+    check_equal(cleared_again, 0x52 | 1 << 32 | 1 << 64 | KIND_STATS << 240, "STATS leaves the counters")
+    check_equal(empty, 0x53 | KIND_STATS << 240, "STATS right after STATS_CLEAR")
 
     # epoch wrap and resets
     model = Combiner()

@@ -62,6 +62,9 @@ module agg_egress (
   end
 
   // statistics
+  logic        request_valid;
+  logic [2:0]  request_kind;
+  logic [7:0]  request_opcode;
   logic [31:0] accepted;
   logic [31:0] merged;
   logic [31:0] installed;
@@ -70,10 +73,16 @@ module agg_egress (
   logic [31:0] dropped;
   logic        drop_valid;
   logic [3:0]  drop_count;
+  logic        stats_clear;
+
+  // the counters restart at the edge that writes a STATS_CLEAR response
+  // into the response queue, the same edge that reads them
+  assign stats_clear = request_valid & (request_kind == KIND_STATS) & request_opcode[0];
 
   agg_stats u_stats (
     .clk             (core_clk),
     .rst             (core_rst),
+    .clear           (stats_clear),
     .record_accepted (record_accepted),
     .stat_merge      (stat_merge),
     .stat_install    (stat_install),
@@ -92,10 +101,7 @@ module agg_egress (
   // response requests
   // the STATS counters are sampled as the request is written, which is as
   // many cycles after the beat left ingress as the record count takes
-  logic        request_valid;
-  logic [2:0]  request_kind;
   logic [15:0] request_tag;
-  logic [7:0]  request_opcode;
   logic [15:0] request_epoch;
   logic [207:0] request_payload;
   logic [242:0] request_word;

@@ -131,7 +131,10 @@ module agg_ingress #(
   assign head_opcode = head_data[247:240];
   assign head_tag = head_data[239:224];
   assign head_flush = head_opcode == OPCODE_FLUSH;
-  assign head_stats = head_opcode == OPCODE_STATS;
+  // STATS_CLEAR (0x03) is a STATS that also restarts the counters. The
+  // compare drops bit 0 rather than adding a term, because config_pop is on
+  // the worst core path.
+  assign head_stats = head_opcode[7:1] == OPCODE_STATS[7:1];
 
   agg_hash u_hash (
     .key  (head_data[63:0]),

@@ -1,6 +1,7 @@
 module agg_stats (
   input  logic         clk,
   input  logic         rst,
+  input  logic         clear,
 
   input  logic         record_accepted,
   input  logic [3:0]   stat_merge,
@@ -48,6 +49,8 @@ module agg_stats (
   end
 
   // counters
+  // a clear loads the increment of its own cycle, so that no event is lost
+  // between two responses
   always_ff @(posedge clk) begin
     if (rst) begin
       accepted <= '0;
@@ -56,6 +59,13 @@ module agg_stats (
       evicted <= '0;
       flushed <= '0;
       dropped <= '0;
+    end else if (clear) begin
+      accepted <= 32'(accept_seen);
+      merged <= 32'(merge_sum);
+      installed <= 32'(install_sum);
+      evicted <= 32'(evict_sum);
+      flushed <= 32'(flush_sum);
+      dropped <= drop_valid ? 32'(drop_count) : '0;
     end else begin
       accepted <= accepted + 32'(accept_seen);
       merged <= merged + 32'(merge_sum);

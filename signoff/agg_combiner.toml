@@ -14,3 +14,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/early_second_flush.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_to_zero.patch"
+fails = "bench"

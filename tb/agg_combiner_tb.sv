@@ -9,6 +9,7 @@ module agg_combiner_tb;
   localparam int KIND_ERROR = 5;
   localparam logic [7:0] OP_FLUSH = 8'h01;
   localparam logic [7:0] OP_STATS = 8'h02;
+  localparam logic [7:0] OP_STATS_CLEAR = 8'h03;
   localparam int TABLE_ENTRIES = 1024;
   localparam int STEPS = 8192;
   localparam int EXPECTED = 4096;
@@ -21,6 +22,7 @@ module agg_combiner_tb;
   localparam real WATCHDOG_NS = 150000.0;
   localparam real EPOCH_WATCHDOG_NS = 1500000.0;
   localparam int EPOCH_FLUSHES = 2048;
+  localparam int COUNTERS = 6;
 
   localparam int OUT_HIGH = 0;
   localparam int OUT_LOW = 1;
@@ -61,6 +63,7 @@ module agg_combiner_tb;
 
   // run settings
   string test_name = "workload";
+  string cases = "tests/cases/";
   int seed = 1;
   real core_period = 0.909;
   real core_high = 0.455;
@@ -147,6 +150,8 @@ module agg_combiner_tb;
     int unsigned sum_low;
     int unsigned sum_high;
     bit learn_dropped;
+    bit clear;
+    bit written;
     int egress_mark;
     bit flush;
     realtime accept_time;
@@ -157,6 +162,12 @@ module agg_combiner_tb;
     bit by_egress;
     int generation;
   } response_expect_t;
+
+  // counter values at the last STATS_CLEAR edge, one set per core reset
+  typedef struct packed {
+    logic [COUNTERS-1:0] known;
+    logic [COUNTERS-1:0][31:0] value;
+  } counter_base_t;
 
   slot_t shadow [TABLE_ENTRIES];
   group_expect_t slot_queue [TABLE_ENTRIES][$];
@@ -175,6 +186,11 @@ module agg_combiner_tb;
   int unsigned unknown_kind = 0;
   bit dropped_known = 1'b1;
   int unsigned dropped_value = 0;
+  counter_base_t base_by_generation [int];
+  int clears_accepted = 0;
+  int clears_checked = 0;
+  int clears_lost = 0;
+  logic [255:0] stats_seen [int];
 
   int outstanding = 0;
   int lossable_count = 0;
@@ -191,6 +207,7 @@ module agg_combiner_tb;
   bit episode_open = 1'b0;
   int episode_lost = 0;
   longint episode_dropped_before = -1;
+  longint episode_dropped = 0;
 
   // group expectations
   function automatic void push_group(input int index, input logic [239:0] beat, input bit pending);
@@ -252,6 +269,8 @@ module agg_combiner_tb;
     response.sum_low = 0;
     response.sum_high = 0;
     response.learn_dropped = 1'b0;
+    response.clear = 1'b0;
+    response.written = 1'b0;
     response.egress_mark = egress_resets;
     response.flush = 1'b0;
     response.accept_time = $realtime;
@@ -313,7 +332,7 @@ module agg_combiner_tb;
     epoch = epoch + 16'd1;
   endfunction
 
-  function automatic void accept_stats(input logic [15:0] tag);
+  function automatic void accept_stats(input logic [15:0] tag, input bit clear);
     response_expect_t response;
     int unsigned evict_low;
     int unsigned walk_low;
@@ -325,6 +344,7 @@ module agg_combiner_tb;
                              32'(count_installed), 32'(count_merged), 32'(count_accepted), 16'b0, tag});
     response.care[191:128] = '0;
     response.stats = 1'b1;
+    response.clear = clear;
     response.evict_low = evict_low;
     response.evict_high = evict_low + unresolved_touched + unknown_kind;
     response.walk_low = walk_low;
@@ -344,7 +364,11 @@ module agg_combiner_tb;
     else if (beat[247:240] == OP_FLUSH)
       accept_flush(beat[239:224]);
     else if (beat[247:240] == OP_STATS)
-      accept_stats(beat[239:224]);
+      accept_stats(beat[239:224], 1'b0);
+    else if (beat[247:240] == OP_STATS_CLEAR) begin
+      accept_stats(beat[239:224], 1'b1);
+      clears_accepted++;
+    end
     else
       push_response(new_response({13'b0, 3'(KIND_ERROR), epoch, 200'b0, beat[247:240], beat[239:224]}));
   endfunction
@@ -389,6 +413,7 @@ module agg_combiner_tb;
     unknown_kind = 0;
     dropped_known = egress_port_high && !egress_loss_window;
     dropped_value = 0;
+    base_by_generation[generation] = '{known: '1, value: '0};
     last_flush_done = 0.0;
     old_words = 0;
     episode_open = 1'b0;
@@ -402,7 +427,7 @@ module agg_combiner_tb;
     end
     mark_lossable(1'b1);
     foreach (response_queue[position]) begin
-      if (response_queue[position].stats)
+      if (response_queue[position].stats && !response_queue[position].written)
         response_queue[position].care[223:192] = '0;
     end
     dropped_known = 1'b0;
@@ -450,17 +475,99 @@ module agg_combiner_tb;
     fail($sformatf("unexpected group beat on bank %0d slot %0d: %s", index % 4, index / 4, show(seen)));
   endfunction
 
+  // running sums
+  // a STATS response counts from the last STATS_CLEAR edge and the expectation from the core
+  // reset, so the response is compared after adding the counts of every STATS_CLEAR before it
+  function automatic counter_base_t base_of(input int response_generation);
+    if (!base_by_generation.exists(response_generation))
+      base_by_generation[response_generation] = '{known: '1, value: '0};
+    return base_by_generation[response_generation];
+  endfunction
+
+  function automatic logic [255:0] running_view(input response_expect_t expected, input logic [255:0] seen);
+    counter_base_t base;
+    logic [255:0] view;
+    view = seen;
+    if (!expected.stats)
+      return view;
+    base = base_of(expected.generation);
+    for (int counter = 0; counter < COUNTERS; counter++)
+      view[32 + 32 * counter +: 32] = seen[32 + 32 * counter +: 32] + base.value[counter];
+    return view;
+  endfunction
+
+  function automatic bit counter_exact(input response_expect_t expected, input int counter);
+    case (counter)
+      3: return expected.evict_low == expected.evict_high;
+      4: return expected.walk_low == expected.walk_high;
+      5: return expected.care[223:192] == '1;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] counter_expected(input response_expect_t expected, input int counter);
+    case (counter)
+      3: return expected.evict_low;
+      4: return expected.walk_low;
+      default: return expected.beat[32 + 32 * counter +: 32];
+    endcase
+  endfunction
+
+  // a counter whose share in a lost STATS_CLEAR is not exactly predicted stays unchecked until
+  // a later STATS_CLEAR has an exact expectation for it
+  function automatic void advance_base(input response_expect_t expected, input logic [255:0] view, input bit delivered);
+    counter_base_t base;
+    base = base_of(expected.generation);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (delivered && base.known[counter]) begin
+        base.value[counter] = view[32 + 32 * counter +: 32];
+      end else if (counter_exact(expected, counter)) begin
+        base.value[counter] = counter_expected(expected, counter);
+        base.known[counter] = 1'b1;
+      end else begin
+        base.known[counter] = 1'b0;
+      end
+    end
+    base_by_generation[expected.generation] = base;
+  endfunction
+
   function automatic bit response_matches(input response_expect_t expected, input logic [255:0] seen);
+    counter_base_t base;
+    logic [255:0] view;
+    logic [255:0] care;
     int unsigned evicted;
     int unsigned walked;
-    if (((seen ^ expected.beat) & expected.care) != '0)
+    view = running_view(expected, seen);
+    care = expected.care;
+    if (expected.stats) begin
+      base = base_of(expected.generation);
+      for (int counter = 0; counter < COUNTERS; counter++) begin
+        if (!base.known[counter])
+          care[32 + 32 * counter +: 32] = '0;
+      end
+    end
+    if (((view ^ expected.beat) & care) != '0)
       return 1'b0;
     if (!expected.stats)
       return 1'b1;
-    evicted = seen[159:128];
-    walked = seen[191:160];
-    return evicted >= expected.evict_low && evicted <= expected.evict_high && walked >= expected.walk_low
-           && walked <= expected.walk_high && evicted + walked >= expected.sum_low && evicted + walked <= expected.sum_high;
+    evicted = view[159:128];
+    walked = view[191:160];
+    if (base.known[3] && (evicted < expected.evict_low || evicted > expected.evict_high))
+      return 1'b0;
+    if (base.known[4] && (walked < expected.walk_low || walked > expected.walk_high))
+      return 1'b0;
+    return !base.known[3] || !base.known[4]
+           || evicted + walked >= expected.sum_low && evicted + walked <= expected.sum_high;
+  endfunction
+
+  function automatic void response_lost(input response_expect_t expected);
+    lossable_count--;
+    if (expected.by_egress && expected.generation == generation)
+      episode_lost++;
+    if (expected.clear) begin
+      advance_base(expected, expected.beat, 1'b0);
+      clears_lost++;
+    end
   endfunction
 
   function automatic void check_flush_done(input response_expect_t expected, input logic [255:0] seen);
@@ -500,6 +607,7 @@ module agg_combiner_tb;
 
   function automatic void receive_response(input logic [255:0] seen);
     response_expect_t expected;
+    logic [255:0] view;
     while (response_queue.size() > 0) begin
       expected = response_queue.pop_front();
       if (response_matches(expected, seen)) begin
@@ -511,24 +619,31 @@ module agg_combiner_tb;
           old_words++;
         if (expected.flush)
           check_flush_done(expected, seen);
-        if (expected.learn_dropped && expected.egress_mark == egress_resets) begin
-          if (dropped_known && seen[223:192] != dropped_value)
-            fail($sformatf("STATS dropped count %0d, earlier STATS gave %0d", seen[223:192], dropped_value));
+        view = running_view(expected, seen);
+        if (expected.learn_dropped && expected.egress_mark == egress_resets && expected.generation == generation
+            && base_of(generation).known[5]) begin
+          if (dropped_known && view[223:192] != dropped_value)
+            fail($sformatf("STATS dropped count %0d, earlier STATS gave %0d", view[223:192], dropped_value));
           dropped_known = 1'b1;
-          dropped_value = seen[223:192];
+          dropped_value = view[223:192];
+        end
+        if (expected.clear) begin
+          advance_base(expected, view, 1'b1);
+          clears_checked++;
         end
         return;
       end
       if (!expected.lossable) begin
-        fail($sformatf("response mismatch: seen %h, expected %h%s", seen, expected.beat,
+        fail($sformatf("response mismatch: seen %h%s, expected %h%s", seen,
+                       running_view(expected, seen) != seen ? $sformatf(" (%h with the earlier STATS_CLEAR counts)",
+                                                                         running_view(expected, seen)) : "",
+                       expected.beat,
                        expected.stats ? $sformatf(" with evicted %0d..%0d, walked %0d..%0d, their sum %0d..%0d",
                                                   expected.evict_low, expected.evict_high, expected.walk_low,
                                                   expected.walk_high, expected.sum_low, expected.sum_high) : ""));
         return;
       end
-      lossable_count--;
-      if (expected.by_egress && expected.generation == generation)
-        episode_lost++;
+      response_lost(expected);
     end
     fail($sformatf("unexpected response %h", seen));
   endfunction
@@ -579,6 +694,8 @@ module agg_combiner_tb;
           file_compare(int'(hash(seen[63:0]) & 10'd3), seen);
       end
       KIND_FLUSH_DONE, KIND_STATS, KIND_ERROR: begin
+        if (int'(seen[242:240]) == KIND_STATS)
+          stats_seen[int'(seen[15:0])] = seen;
         receive_response(seen);
         if (file_active)
           file_compare(4, seen);
@@ -754,16 +871,24 @@ module agg_combiner_tb;
     logic [7:0] opcode;
     case ($urandom_range(4))
       0: opcode = 8'h00;
-      1: opcode = 8'h03;
+      1: opcode = 8'h04;
       2: opcode = 8'hff;
       3: opcode = 8'h81;
       default: begin
         opcode = 8'($urandom());
-        if (opcode == OP_FLUSH || opcode == OP_STATS)
+        if (opcode == OP_FLUSH || opcode == OP_STATS || opcode == OP_STATS_CLEAR)
           opcode = 8'h40;
       end
     endcase
     return opcode;
+  endfunction
+
+  function automatic logic [7:0] config_opcode();
+    case ($urandom_range(2))
+      0: return OP_STATS;
+      1: return OP_STATS_CLEAR;
+      default: return unknown_opcode();
+    endcase
   endfunction
 
   task automatic send_record(input logic [63:0] key);
@@ -795,12 +920,16 @@ module agg_combiner_tb;
     end
   endtask
 
+  bit clear_draws = 1'b0;
+
   task automatic traffic(input int beats, input int flush_permille, input int config_permille, input int idle_percent);
     int draw;
     repeat (beats) begin
       draw = $urandom_range(999);
       if (draw < flush_permille)
         send_config(OP_FLUSH);
+      else if (draw < flush_permille + config_permille && clear_draws)
+        send_config(config_opcode());
       else if (draw < flush_permille + config_permille)
         send_config($urandom_range(1) ? OP_STATS : unknown_opcode());
       else
@@ -856,10 +985,7 @@ module agg_combiner_tb;
     while (response_queue.size() > 0) begin
       if (!response_queue[0].lossable)
         fail("an expected response is still outstanding after the barrier");
-      if (response_queue[0].by_egress && response_queue[0].generation == generation)
-        episode_lost++;
-      void'(response_queue.pop_front());
-      lossable_count--;
+      response_lost(response_queue.pop_front());
     end
   endtask
 
@@ -898,8 +1024,8 @@ module agg_combiner_tb;
       expected_file[index] = '1;
       file_used[index] = 1'b0;
     end
-    $readmemh({"tests/cases/", name, "_in.hex"}, steps);
-    $readmemh({"tests/cases/", name, "_out.hex"}, expected_file);
+    $readmemh({cases, name, "_in.hex"}, steps);
+    $readmemh({cases, name, "_out.hex"}, expected_file);
     for (stream = 0; stream < 5; stream++) begin
       file_list[stream].delete();
       file_position[stream] = 0;
@@ -911,7 +1037,7 @@ module agg_combiner_tb;
       file_list[stream].push_back(position);
     end
     if (position == EXPECTED || steps[0][263:256] == 8'hff)
-      fail($sformatf("tests/cases/%s_in.hex or _out.hex is missing or has no end", name));
+      fail($sformatf("%s%s_in.hex or _out.hex is missing or has no end", cases, name));
 
     file_active = 1'b1;
     rate_log.delete();
@@ -1017,6 +1143,7 @@ module agg_combiner_tb;
       return;
     end
     dropped = longint'(dropped_value) - episode_dropped_before;
+    episode_dropped = dropped;
     $display("egress reset: %0d words lost, STATS counts %0d dropped", episode_lost, dropped);
     if (dropped < least_dropped)
       fail($sformatf("STATS counts %0d dropped words, expected at least %0d with a full crossing FIFO", dropped,
@@ -1098,6 +1225,197 @@ module agg_combiner_tb;
     pool.delete();
     fill_pool(60, 2, 4'b0001);
     traffic(600, 0, 5, 0);
+  endtask
+
+  // STATS_CLEAR
+  // expect_counts checks the raw fields of one STATS response by tag, a negative value skips a field
+  function automatic void expect_counts(input logic [15:0] tag, input string what, input longint accepted,
+                                        input longint merged, input longint installed, input longint evicted,
+                                        input longint walked, input longint dropped);
+    longint wanted [COUNTERS];
+    logic [255:0] seen;
+    if (!stats_seen.exists(int'(tag))) begin
+      fail($sformatf("%s: no STATS response with tag %h came", what, tag));
+      return;
+    end
+    seen = stats_seen[int'(tag)];
+    wanted = '{accepted, merged, installed, evicted, walked, dropped};
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      if (wanted[counter] >= 0 && longint'(seen[32 + 32 * counter +: 32]) != wanted[counter])
+        fail($sformatf("%s: STATS tag %h counter %0d is %0d, expected %0d (%h)", what, tag, counter,
+                       seen[32 + 32 * counter +: 32], wanted[counter], seen));
+    end
+  endfunction
+
+  function automatic logic [15:0] fresh_tag();
+    stats_seen.delete(int'(next_tag));
+    return next_tag;
+  endfunction
+
+  // only where every response in the scoreboard has already been written to the response queue,
+  // so that an egress reset after it leaves their dropped counts exact
+  function automatic void mark_written();
+    foreach (response_queue[position])
+      response_queue[position].written = 1'b1;
+  endfunction
+
+  // counts restart at the clear edge
+  task automatic stats_clear_counts();
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    pool.delete();
+    fill_pool(24, 1, 4'b1111);
+    out_mode = OUT_HIGH;
+    send_config(OP_STATS_CLEAR);
+    barrier();
+
+    foreach (pool[index])
+      send_record(pool[index]);
+    repeat (76) send_record(pool_key());
+    first = fresh_tag();
+    send_config(OP_STATS_CLEAR);
+    barrier();
+
+    repeat (30) send_record(pool_key());
+    send_config(OP_FLUSH);
+    barrier();
+    second = fresh_tag();
+    send_config(OP_STATS_CLEAR);
+    barrier();
+    third = fresh_tag();
+    send_config(OP_STATS);
+    barrier();
+
+    expect_counts(first, "STATS_CLEAR after 100 records", 100, 76, 24, 0, 0, 0);
+    expect_counts(second, "STATS_CLEAR after 30 records and a FLUSH", 30, 30, 0, 0, 24, 0);
+    expect_counts(third, "STATS right after a STATS_CLEAR", 0, 0, 0, 0, 0, 0);
+    $display("stats clear counts: 100 records, then 30 and a walk of 24 groups, then none, each reported once");
+  endtask
+
+  // a record with in_valid held high behind STATS_CLEAR
+  task automatic stats_clear_record_behind();
+    logic [15:0] cleared;
+    logic [15:0] after;
+    logic [63:0] hot_key;
+    out_mode = OUT_HIGH;
+    hot_key = pool_key();
+    for (int lead = 0; lead < 12; lead++) begin
+      send_config(OP_STATS_CLEAR);
+      barrier();
+      if (lead % 3 == 2)
+        idle(lead);
+      for (int record = 0; record < lead; record++)
+        send_record(lead % 2 ? hot_key : pool_key());
+      cleared = fresh_tag();
+      send_config(OP_STATS_CLEAR);
+      send_record(lead % 2 ? hot_key : pool_key());
+      after = fresh_tag();
+      send_config(lead % 4 == 3 ? OP_STATS_CLEAR : OP_STATS);
+      barrier();
+      expect_counts(cleared, $sformatf("STATS_CLEAR after %0d records", lead), lead, -1, -1, -1, -1, 0);
+      expect_counts(after, "response after the record behind STATS_CLEAR", 1, -1, -1, -1, -1, 0);
+    end
+    $display("stats clear record behind: 12 trials, the record counted after the clear every time");
+  endtask
+
+  // a STATS_CLEAR response dropped from the crossing FIFO by an egress reset
+  task automatic stats_clear_lost();
+    logic [15:0] cleared;
+    logic [15:0] after;
+    int lost_before;
+    pool.delete();
+    fill_pool(32, 1, 4'b1111);
+    out_mode = OUT_HIGH;
+    flush_and_stats();
+
+    // the STATS responses ahead fill the output stage, so the clear waits in the crossing FIFO
+    out_mode = OUT_LOW;
+    traffic(40, 0, 0, 0);
+    repeat (3) send_config(OP_STATS);
+    cleared = fresh_tag();
+    send_config(OP_STATS_CLEAR);
+    traffic(20, 0, 0, 0);
+    idle(100);
+    mark_written();
+    lost_before = clears_lost;
+    egress_reset_pulse(4, 1'b1);
+    after = fresh_tag();
+    close_egress_episode(2);
+
+    if (stats_seen.exists(int'(cleared)) || clears_lost != lost_before + 1)
+      fail($sformatf("the STATS_CLEAR response tag %h was not dropped by the egress reset", cleared));
+    expect_counts(after, "STATS after a lost STATS_CLEAR", 20, -1, -1, 0, 0, episode_dropped);
+    $display("stats clear lost: tag %h dropped with its counts, the next STATS shows 20 records and %0d dropped words",
+             cleared, episode_dropped);
+    flush_and_stats();
+  endtask
+
+  // egress reset stepped across a STATS_CLEAR with a record behind it
+  // the release is stepped first, then the assertion, since the dropped words are counted a few
+  // cycles after the reset falls and that is where they can meet the clear edge. Every trial
+  // leaves the same words in the output stage, lost without being counted, so each trial must
+  // show as many uncounted words as the first trial, which has no STATS_CLEAR.
+  task automatic stats_clear_reset_sweep(input bit step_assertion);
+    logic [15:0] cleared;
+    logic [15:0] after;
+    int first;
+    int last;
+    longint accept_cycle;
+    longint step_cycle;
+    longint uncounted;
+    pool.delete();
+    fill_pool(32, 1, 4'b1111);
+    out_mode = OUT_HIGH;
+    flush_and_stats();
+    first = step_assertion ? -12 : -5;
+    last = step_assertion ? -3 : 5;
+    uncounted = -1;
+    for (int offset = first - 1; offset <= last; offset++) begin
+      out_mode = OUT_LOW;
+      repeat (6) send_config(unknown_opcode());
+      idle(80);
+      @(negedge core_clk);
+      if (!step_assertion)
+        egress_rst_n = 1'b0;
+      accept_cycle = 0;
+      cleared = fresh_tag();
+      fork
+        begin
+          idle(24);
+          if (offset >= first) begin
+            send_config(OP_STATS_CLEAR);
+            accept_cycle = core_cycle;
+            send_record(pool_key());
+          end
+        end
+        begin
+          idle(25 + offset);
+          step_cycle = core_cycle;
+          if (step_assertion) begin
+            egress_rst_n = 1'b0;
+            idle(24);
+          end
+          egress_rst_n = 1'b1;
+          out_mode = OUT_HIGH;
+        end
+      join
+      after = fresh_tag();
+      close_egress_episode(1);
+
+      if (uncounted < 0) begin
+        uncounted = episode_lost - episode_dropped;
+        continue;
+      end
+      if (episode_lost - episode_dropped != uncounted)
+        fail($sformatf("egress reset %s %0d core cycles from STATS_CLEAR: %0d words lost, %0d counted as dropped, %s %0d",
+                       step_assertion ? "asserted" : "released", step_cycle - accept_cycle, episode_lost,
+                       episode_dropped, "expected uncounted", uncounted));
+      expect_counts(after, "STATS after the stepped egress reset", 1, -1, -1, 0, 0, -1);
+      $display("stats clear egress reset %s at %0d core cycles: dropped %0d in STATS_CLEAR, %0d after it",
+               step_assertion ? "asserted" : "released", step_cycle - accept_cycle, stats_seen[int'(cleared)][223:192],
+               stats_seen[int'(after)][223:192]);
+    end
   endtask
 
   // tests
@@ -1247,7 +1565,7 @@ module agg_combiner_tb;
     join_none
     traffic(50, 0, 0, 0);
     for (int burst = 0; burst < 48; burst++) begin
-      send_config(burst % 2 ? OP_STATS : unknown_opcode());
+      send_config(burst % 2 ? (burst % 3 ? OP_STATS : OP_STATS_CLEAR) : unknown_opcode());
       if (burst % 8 == 7)
         traffic(4, 0, 0, 0);
     end
@@ -1256,7 +1574,9 @@ module agg_combiner_tb;
     // mixed with records and FLUSH under throttling
     out_mode = OUT_RANDOM;
     out_ready_percent = 30;
+    clear_draws = 1'b1;
     traffic(1500, 15, 300, 0);
+    clear_draws = 1'b0;
     repeat (20) send_config(unknown_opcode());
     send_config(OP_FLUSH);
     send_config(OP_STATS);
@@ -1280,6 +1600,10 @@ module agg_combiner_tb;
       fail("the walk was not held by egress during the ERROR check");
     out_mode = OUT_HIGH;
     barrier();
+    flush_and_stats();
+
+    stats_clear_counts();
+    stats_clear_record_behind();
     flush_and_stats();
   endtask
 
@@ -1378,6 +1702,11 @@ module agg_combiner_tb;
     out_mode = OUT_HIGH;
     close_egress_episode(0);
     flush_and_stats();
+
+    stats_clear_lost();
+    stats_clear_reset_sweep(1'b0);
+    stats_clear_reset_sweep(1'b1);
+    flush_and_stats();
   endtask
 
   task automatic test_reset_stages();
@@ -1451,6 +1780,7 @@ module agg_combiner_tb;
 
   task automatic test_random();
     int phase;
+    clear_draws = 1'b1;
     pool.delete();
     fill_pool(96, 1, 4'b1111);
     fill_pool(12, 4, 4'b1111);
@@ -1495,6 +1825,8 @@ module agg_combiner_tb;
     send_config(OP_STATS);
     drain();
     flush_and_stats();
+    $display("random: %0d STATS_CLEAR sent, %0d checked against the running sums, %0d lost, sums known %b",
+             clears_accepted, clears_checked, clears_lost, base_of(generation).known);
   endtask
 
   // epoch past bit 11
@@ -1527,6 +1859,7 @@ module agg_combiner_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
     void'($urandom(seed));
     for (int index = 0; index < TABLE_ENTRIES; index++)
       shadow[index] = '0;
