@@ -46,7 +46,7 @@ place_hash := $(call hash,flow/common.tcl flow/place.tcl flow/scan_enable.tcl sc
 cts_hash := $(call hash,flow/common.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
 grt_hash := $(call hash,flow/common.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
 route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
-eco_hash := $(call hash,flow/common.tcl flow/eco.tcl constraints/func.sdc,$(route_hash))
+eco_hash := $(call hash,flow/common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(route_hash))
 
 .PHONY: FORCE
 FORCE:
@@ -174,9 +174,8 @@ function: platform
 	signoff run signoff/agg_combiner.toml -j 6 --only lock,design,bench,coverage,mutants,faults \
 	  --out build/signoff/function
 
-# the whole sign-off on the final database and gds of release 1.2 and of
-# the statistics-clear ECO (release 1.3), with the team's own checks beside
-# each. Every part runs, and the target fails if any failed.
+# the whole sign-off on the final database and gds, with the team's own
+# checks beside it. Every part runs, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv,
 # under the configuration's name, and the file is then committed.
 # SIGNOFF_JOBS sets each sign-off run's parallel jobs.
@@ -185,9 +184,9 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 OWN_CHECKS := check-scan check-reset-x check-clock-tree check-vt check-gds-layers check-final-floorplan
 .PHONY: signoff signoff-run own-checks own-checks-logged check-final-floorplan
-signoff: finish gds views stats-clear stats-clear-views
+signoff: finish gds views
 	mkdir -p build/checks
-	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-logged stats-clear-run stats-clear-checks
+	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-logged
 
 signoff-run:
 	signoff run signoff/agg_combiner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/checks/signoff.log
@@ -244,7 +243,4 @@ trial-broken: views
 .PHONY: ci
 ci: model-check
 	$(MAKE) --no-print-directory -j2 function gpl
-	$(MAKE) --no-print-directory -j2 check early stats-clear-function
-
-# release 1.3, the statistics-clear ECO on release 1.2's database
-include eco/stats_clear/eco.mk
+	$(MAKE) --no-print-directory -j2 check early

@@ -217,3 +217,20 @@ proc report_stage_summary {stage} {
     puts "FLOW-WARNING: slvt cells are above 35%"
   }
 }
+
+# the clock port behind a clock pin, traced back through gates and buffers
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}

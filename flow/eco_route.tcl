@@ -1,6 +1,3 @@
-# routing and repair procedures of a round on a routed database. The eco
-# stage of release 1.2 keeps its own copy of them, frozen with that release.
-
 # parasitics of the routed wires, read into each corner
 proc read_routed_parasitics {file} {
   read_spef -corner slow $file
@@ -106,7 +103,7 @@ proc hold_wires {open_nets} {
     # spacing. New wires then keep the clock's doubled spacing.
     set rule [$net getNonDefaultRule]
     set widening {}
-    if {$rule ne "NULL" && $::widen_held_clocks} {
+    if {$rule ne "NULL" && (![info exists ::widen_held_clocks] || $::widen_held_clocks)} {
       foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
         set layer_rule [$rule getLayerRule $layer]
@@ -379,5 +376,3 @@ proc report_swaps {file} {
   close $stream
 }
 
-# ECO_WIDEN_HELD=0 leaves the held clock metal at its drawn width
-set widen_held_clocks [expr {![info exists ::env(ECO_WIDEN_HELD)] || $::env(ECO_WIDEN_HELD)}]

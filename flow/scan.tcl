@@ -50,22 +50,6 @@ foreach direction {in out} {
   }
 }
 
-# clock domain of each scan flop, traced back through gates and buffers
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    set ports [$net getBTerms]
-    if {[llength $ports]} { return [[lindex $ports 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
 set flops {core_clk {} egress_clk {}}
 set synchronizers {}
 foreach inst [$block getInsts] {

@@ -261,21 +261,6 @@ if {[llength $plain]} {
 }
 
 # scan chains, traced from each scan_out back through SI to its scan_in
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    set ports [$net getBTerms]
-    if {[llength $ports]} { return [[lindex $ports 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
 set chain_count 12
 set chains {}
 for {set index 0} {$index < $chain_count} {incr index} {

@@ -9,11 +9,13 @@
 # database it found the 12 and one more (run sc-6c). It therefore runs here,
 # after the ECO script has written its database.
 #
-# A held net that a violation names joins the open nets of the next attempt
-# (eco/stats_clear/eco.mk), and the script fails.
-source flow/common.tcl
+# A held net that a violation names is appended to ECO_OPEN_NETS, for the
+# ECO's next attempt to open from the start, and the script fails.
+# ECO_TOUCHED_NETS names the file in which the ECO script listed its open
+# nets, ECO_CHECK_DB the routed database.
+source [file join [file dirname [info script]] common.tcl]
 
-read_db $flow_dir/6_eco_routed.odb
+read_db $::env(ECO_CHECK_DB)
 set block [ord::get_db_block]
 set reports $flow_dir/reports
 file mkdir $reports
@@ -95,7 +97,7 @@ proc tile_violations {tiles tile rim nets report} {
 }
 
 # the nets that the ECO script opened, by name
-set touched_file $flow_dir/stats_clear_touched_nets.txt
+set touched_file $::env(ECO_TOUCHED_NETS)
 if {![file readable $touched_file]} { flow_error "no list of open nets $touched_file" }
 set stream [open $touched_file]
 set touched [dict create]
@@ -112,13 +114,13 @@ set check_rim 2000
 set tiles [open_net_tiles $touched $check_tile]
 if {![llength $tiles]} { flow_error "no tile around the open nets" }
 set check_started [clock seconds]
-set new_violations [tile_violations $tiles $check_tile $check_rim $touched $reports/stats_clear_check.rpt]
-set stream [open $reports/stats_clear_check_new.txt w]
+set new_violations [tile_violations $tiles $check_tile $check_rim $touched $reports/eco_check.rpt]
+set stream [open $reports/eco_check_new.txt w]
 foreach violation $new_violations { puts $stream $violation }
 close $stream
-puts "stats clear check: [dict size $touched] open nets, [llength $tiles] tiles checked in [expr {[clock seconds] - $check_started}] s, [llength $new_violations] violations between an open and a held net"
+puts "eco check: [dict size $touched] open nets, [llength $tiles] tiles checked in [expr {[clock seconds] - $check_started}] s, [llength $new_violations] violations between an open and a held net"
 foreach violation $new_violations {
-  puts "stats clear check: $violation"
+  puts "eco check: $violation"
 }
 
 if {[llength $new_violations]} {
@@ -134,7 +136,7 @@ if {[llength $new_violations]} {
       lappend names $name
     }
   }
-  set stream [open $flow_dir/stats_clear_open_nets.txt a]
+  set stream [open $::env(ECO_OPEN_NETS) a]
   puts $stream [join $names \n]
   close $stream
   flow_error "[llength $new_violations] violations around the change, [llength $names] held nets named by them join the open nets of the next attempt"
