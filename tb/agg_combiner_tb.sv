@@ -1351,47 +1351,61 @@ module agg_combiner_tb;
     flush_and_stats();
   endtask
 
-  // egress reset stepped across a STATS_CLEAR with a record behind it
+  // egress reset stepped across three STATS_CLEARs with a record behind them
   // the release is stepped first, then the assertion, since the dropped words are counted a few
-  // cycles after the reset falls and that is where they can meet the clear edge. Every trial
-  // leaves the same words in the output stage, lost without being counted, so each trial must
-  // show as many uncounted words as the first trial, which has no STATS_CLEAR.
+  // cycles after the reset falls and that is where they can meet a clear edge. The assertion is
+  // stepped by a quarter of a core cycle, because the phase of egress_clk moves the drop by one
+  // or two core cycles and whole-cycle steps can jump over an edge. Every trial leaves the same
+  // words in the output stage, lost without being counted, so each trial must show as many
+  // uncounted words as the first trial, which has no STATS_CLEAR.
   task automatic stats_clear_reset_sweep(input bit step_assertion);
-    logic [15:0] cleared;
+    logic [15:0] cleared [3];
     logic [15:0] after;
+    string counts;
+    int steps;
     int first;
     int last;
-    longint accept_cycle;
-    longint step_cycle;
+    realtime accept_time;
+    realtime step_time;
+    real distance;
     longint uncounted;
     pool.delete();
     fill_pool(32, 1, 4'b1111);
     out_mode = OUT_HIGH;
     flush_and_stats();
-    first = step_assertion ? -12 : -5;
-    last = step_assertion ? -3 : 5;
+    steps = step_assertion ? 4 : 1;
+    first = step_assertion ? -14 * steps : -5;
+    last = step_assertion ? -steps : 5;
     uncounted = -1;
-    for (int offset = first - 1; offset <= last; offset++) begin
+    for (int step = first - 1; step <= last; step++) begin
       out_mode = OUT_LOW;
       repeat (6) send_config(unknown_opcode());
       idle(80);
       @(negedge core_clk);
       if (!step_assertion)
         egress_rst_n = 1'b0;
-      accept_cycle = 0;
-      cleared = fresh_tag();
+      accept_time = 0.0;
       fork
         begin
           idle(24);
-          if (offset >= first) begin
-            send_config(OP_STATS_CLEAR);
-            accept_cycle = core_cycle;
+          if (step >= first) begin
+            foreach (cleared[clear]) begin
+              cleared[clear] = fresh_tag();
+              send_config(OP_STATS_CLEAR);
+              if (clear == 0)
+                accept_time = $realtime;
+            end
             send_record(pool_key());
           end
         end
         begin
-          idle(25 + offset);
-          step_cycle = core_cycle;
+          if (step % steps == 0) begin
+            idle(25 + step / steps);
+          end else begin
+            idle(24 + step / steps);
+            #(real'(steps + step % steps) * core_period / real'(steps));
+          end
+          step_time = $realtime;
           if (step_assertion) begin
             egress_rst_n = 1'b0;
             idle(24);
@@ -1407,14 +1421,17 @@ module agg_combiner_tb;
         uncounted = episode_lost - episode_dropped;
         continue;
       end
+      distance = (step_time - accept_time) / core_period;
       if (episode_lost - episode_dropped != uncounted)
-        fail($sformatf("egress reset %s %0d core cycles from STATS_CLEAR: %0d words lost, %0d counted as dropped, %s %0d",
-                       step_assertion ? "asserted" : "released", step_cycle - accept_cycle, episode_lost,
-                       episode_dropped, "expected uncounted", uncounted));
+        fail($sformatf("egress reset %s %0.2f core cycles from the first STATS_CLEAR: %0d words lost, %0d counted as dropped, %s %0d",
+                       step_assertion ? "asserted" : "released", distance, episode_lost, episode_dropped,
+                       "expected uncounted", uncounted));
       expect_counts(after, "STATS after the stepped egress reset", 1, -1, -1, 0, 0, -1);
-      $display("stats clear egress reset %s at %0d core cycles: dropped %0d in STATS_CLEAR, %0d after it",
-               step_assertion ? "asserted" : "released", step_cycle - accept_cycle, stats_seen[int'(cleared)][223:192],
-               stats_seen[int'(after)][223:192]);
+      counts = "";
+      foreach (cleared[clear])
+        counts = {counts, $sformatf(" %0d", stats_seen[int'(cleared[clear])][223:192])};
+      $display("stats clear egress reset %s at %0.2f core cycles: dropped%s in the STATS_CLEARs, %0d after them",
+               step_assertion ? "asserted" : "released", distance, counts, stats_seen[int'(after)][223:192]);
     end
   endtask
 
@@ -1522,6 +1539,32 @@ module agg_combiner_tb;
       send_config(OP_FLUSH);
       barrier();
       send_config(OP_STATS);
+      barrier();
+    end
+
+    // the same with twelve groups in the first epoch and four in the second
+    // twelve groups are more than the crossing FIFO and the output stage hold, so the first
+    // FLUSH_DONE is still queued when the second FLUSH arrives. Equal group counts would hide a
+    // FLUSH_DONE that counted the next epoch's groups.
+    for (int trial = 0; trial < 2; trial++) begin
+      out_mode = OUT_LOW;
+      fork
+        begin
+          idle(2500);
+          out_mode = OUT_HIGH;
+        end
+      join_none
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int bank = 0; bank < 4; bank++)
+          send_record(key_at(4 * (64 * trial + 8 * slot + 1) + bank));
+      end
+      send_config(OP_FLUSH);
+      for (int bank = 0; bank < 4; bank++)
+        send_record(key_at(4 * (64 * trial + 32) + bank));
+      send_config(OP_FLUSH);
+      send_config(OP_STATS);
+      barrier();
+      send_config(OP_FLUSH);
       barrier();
     end
 
