@@ -16,6 +16,8 @@ RELEASE_THREADS := 10
 # both off in the release (doc/plan.rst, Scan)
 export SCAN_ENABLE_TREE ?= 0
 export REPAIR_MAX_FANOUT ?= 0
+# a build without the spare clusters, to compare the clock tree with
+export SPARE_CELLS ?= 1
 export NUM_THREADS := 8
 export FLOW_DIR := build/flow
 export PLATFORM_DIR := build/platform/asap7_7lm
@@ -41,10 +43,10 @@ platform_hash := $(call hash,scripts/make_platform.py $(KIT_FILES),$(FLOW_HOME))
 synth_hash := $(call hash,$(RTL) design.json flow/config.mk constraints/func.sdc,$(platform_hash) $(DONT_USE_CELLS))
 floorplan_hash := $(call hash,flow/common.tcl flow/floorplan.tcl constraints/func.sdc,$(synth_hash) $(RELEASE_THREADS))
 pdn_hash := $(call hash,flow/common.tcl flow/pdn.tcl,$(floorplan_hash))
-gpl_hash := $(call hash,flow/common.tcl flow/gpl.tcl flow/scan.tcl constraints/func.sdc,$(pdn_hash))
-place_hash := $(call hash,flow/common.tcl flow/place.tcl flow/scan_enable.tcl scripts/draw_layout.py constraints/func.sdc,$(gpl_hash) $(SCAN_ENABLE_TREE) $(REPAIR_MAX_FANOUT))
-cts_hash := $(call hash,flow/common.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
-grt_hash := $(call hash,flow/common.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
+gpl_hash := $(call hash,flow/common.tcl flow/gpl.tcl flow/spares.tcl flow/scan.tcl constraints/func.sdc,$(pdn_hash) $(SPARE_CELLS))
+place_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/place.tcl flow/scan_enable.tcl scripts/draw_layout.py constraints/func.sdc,$(gpl_hash) $(SCAN_ENABLE_TREE) $(REPAIR_MAX_FANOUT))
+cts_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
+grt_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
 route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
 eco_hash := $(call hash,flow/common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(route_hash))
 
@@ -159,6 +161,7 @@ include flow/checks.mk
 # trials on copies of the main build, and the tables of the integration notes
 include flow/eco_trial.mk
 include flow/docs.mk
+include flow/contract.mk
 
 # reference model
 .PHONY: model-check cases
@@ -182,7 +185,7 @@ function: platform
 SIGNOFF_OUT := build/signoff/agg_combiner
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
-OWN_CHECKS := check-scan check-reset-x check-clock-tree check-vt check-gds-layers check-final-floorplan
+OWN_CHECKS := check-scan check-reset-x check-clock-tree check-vt check-gds-layers check-final-floorplan check-spares
 .PHONY: signoff signoff-run own-checks own-checks-logged check-final-floorplan
 signoff: finish gds views
 	mkdir -p build/checks
@@ -243,4 +246,4 @@ trial-broken: views
 .PHONY: ci
 ci: model-check
 	$(MAKE) --no-print-directory -j2 function gpl
-	$(MAKE) --no-print-directory -j2 check early
+	$(MAKE) --no-print-directory -j2 check early check-spares CHECK_DB=$(FLOW_DIR)/4_1_gpl.odb

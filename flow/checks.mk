@@ -42,3 +42,35 @@ REPORT_SPEF ?= $(FLOW_DIR)/6_eco.spef
 drive-path:
 	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_PIN='$(REPORT_PIN)' REPORT_CORNER=$(REPORT_CORNER) \
 	  $(RUN_OPENROAD) scripts/report_drive_path.tcl
+
+# spare clusters on the newest database
+.PHONY: check-spares check-spares-broken
+check-spares:
+	CHECK_DB=$(newest_db) $(RUN_OPENROAD) scripts/check_spares.tcl
+
+# the spare check on two faulty copies of the same database, one without a
+# cluster and one with a spare output on a design net. It must fail each on
+# the item that the fault breaks, so a crash does not count.
+SPARES_BROKEN_DIR := build/check-spares-broken
+check-spares-broken:
+	rm -rf $(SPARES_BROKEN_DIR)
+	mkdir -p $(SPARES_BROKEN_DIR)
+	for kind in cluster output; do \
+	  CHECK_DB=$(newest_db) BREAK_KIND=$$kind BREAK_DB=$(SPARES_BROKEN_DIR)/$$kind.odb \
+	    $(RUN_OPENROAD) scripts/break_spares.tcl > $(SPARES_BROKEN_DIR)/break_$$kind.log 2>&1; \
+	  grep '^break:' $(SPARES_BROKEN_DIR)/break_$$kind.log; \
+	done
+	missed=""; \
+	for entry in cluster:1 output:4; do \
+	  kind=$${entry%:*}; \
+	  log=$(SPARES_BROKEN_DIR)/check_$$kind.log; \
+	  CHECK_DB=$(SPARES_BROKEN_DIR)/$$kind.odb $(RUN_OPENROAD) scripts/check_spares.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  grep '^CHECK-FAIL' $$log || true; \
+	  if [ $$status -ne 0 ] && grep -q "^CHECK-FAIL: item $${entry#*:}:" $$log && grep -q '^check_spares: [0-9]* failures' $$log; then \
+	    echo "check-spares fails on the $$kind copy, as it must"; \
+	  else \
+	    echo "check-spares did not fail item $${entry#*:} on the $$kind copy (exit $$status, see $$log)"; \
+	    missed="$$missed $$kind"; \
+	  fi; \
+	done; \
+	test -z "$$missed"

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 
 read_db $flow_dir/4_place.odb
 set block [ord::get_db_block]
@@ -19,6 +20,16 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   dict set sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# spare flip-flops off the roots too, so that they add no leaf of their
+# own. Each joins a register leaf of its clock afterwards.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm CLK]
+  dict set spare_clocks $inst [clock_root $pin]
   $pin disconnect
 }
 
@@ -143,6 +154,33 @@ foreach inst [$block getInsts] {
 }
 puts "long clock leaves split: $split"
 
+# leaves of each clock that reach a register which sat on its root
+set ungated_leaves {core_clk {} egress_clk {}}
+foreach leaf [$block getNets] {
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+  foreach load [$leaf getITerms] {
+    set load_name [[$load getInst] getName]
+    if {[dict exists $ungated $load_name]} {
+      dict lappend ungated_leaves [dict get $ungated $load_name] $leaf
+      break
+    }
+  }
+}
+proc nearest_leaf {leaves x y} {
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # each sram gets a buffer of its own next to its clock pin, fed from the
 # net that feeds the nearest ungated core leaf buffer, so that it sees the
 # same number of stages as the registers. Its pin (25 fF) on a leaf net
@@ -152,28 +190,9 @@ set count 0
 foreach {inst net} $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e12
-  foreach leaf [$block getNets] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
-    set reaches_register 0
-    foreach load [$leaf getITerms] {
-      set load_name [[$load getInst] getName]
-      if {[dict exists $ungated $load_name] && [dict get $ungated $load_name] eq "core_clk"} {
-        set reaches_register 1
-        break
-      }
-    }
-    if {!$reaches_register} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best [$driver getInst]
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { flow_error "no ungated core leaf for [$inst getName]" }
+  set leaf [nearest_leaf [dict get $ungated_leaves core_clk] $pin_x $pin_y]
+  if {$leaf eq ""} { flow_error "no ungated core leaf for [$inst getName]" }
+  set best [[$leaf getFirstOutput] getInst]
   set parent [[$best findITerm A] getNet]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$count]
   set buffer_net [odb::dbNet_create $block sram_clock_$count]
@@ -186,6 +205,7 @@ foreach {inst net} $sram_clocks {
   puts [format "sram clock: %s from %s, beside %s" [$inst getName] [$parent getName] [$best getName]]
   incr count
 }
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -402,6 +422,32 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 puts "skew: $inserted delay buffers inserted, $removed taken out again"
 
+# spare flip-flops on the ungated leaf with the nearest register, once the
+# skew rounds are done. Only leaf buffers count: a spare on a higher level
+# of the tree had a branch of its own, which the rounds delayed by a chain
+# of buffers. Joined before the rounds, two spares 22 and 30 um from a leaf
+# set it 100 ps late on the estimate, and the rounds delayed every other
+# leaf toward it.
+foreach {inst clock} $spare_clocks {
+  lassign [$inst getLocation] x y
+  set leaf ""
+  set best_distance 1e12
+  foreach candidate [dict get $ungated_leaves $clock] {
+    if {![string match clkbuf_leaf_* [[[$candidate getFirstOutput] getInst] getName]]} continue
+    foreach load [$candidate getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best_distance} {
+        set leaf $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  if {$leaf eq ""} { flow_error "no ungated $clock leaf for [$inst getName]" }
+  [$inst findITerm CLK] connect $leaf
+  puts [format "spare clock: %s on %s, %.1f um from its nearest register" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
+}
 # scan chains in clock tree order. A shift path between two leaves fails
 # hold at the fast corner even at zero skew, because the derates act on
 # the clock path that the two flops do not share. Each single-clock part
@@ -653,6 +699,7 @@ if {$::env(REPAIR_MAX_FANOUT) > 0} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
+fanout_repair placement
 repair_timing -hold -hold_margin 10 -max_utilization 70
 detailed_placement
 check_placement -verbose

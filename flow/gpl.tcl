@@ -129,7 +129,14 @@ set_wire_rc -clock -layer M5
 global_placement -skip_initial_place -init_density_penalty 0.05 -timing_driven \
   -density 0.55 -pad_left 1 -pad_right 1
 
+# spare clusters among the placed cells, ahead of the chains
+source [file join [file dirname [info script]] spares.tcl]
+if {$::env(SPARE_CELLS)} {
+  insert_spares
+}
+
 # scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
+protect_spares
 
 write_stage 4_1_gpl

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 
 read_db $flow_dir/5_cts.odb
 set block [ord::get_db_block]
@@ -42,6 +43,10 @@ report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 
 repair_timing -hold -hold_margin 10 -max_utilization 70
 unset_clock_uncertainty -hold $sram_clock_pins
 report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 1
+
+# the fanout rule after the hold repair. Run between them, it left the
+# hold repair with inconsistent parasitics (EST-0104).
+fanout_repair global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_incremental_congestion.rpt
@@ -54,4 +59,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/6_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_grt_electrical.txt
 
+# global routing fails while a net still meets the fanout rule. The
+# database is written first, for the report.
 write_stage 6_grt
+fanout_check

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 
 read_db $flow_dir/4_1_gpl.odb
 set block [ord::get_db_block]
@@ -29,8 +30,23 @@ if {$::env(REPAIR_MAX_FANOUT) > 0} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 
+# high-fanout and slow leaves picked by rule. Scan inputs stay on their
+# flop's net, since the clock tree stage reorders the chains.
+fanout_repair placement 1
+
 detailed_placement
 optimize_mirroring
+
+# spare gates fixed once legal. The spare flip-flops stay free: repair
+# sizes a flop on a long scan hop like any other, and a fixed flop that
+# grows overlaps its neighbours.
+set fixed 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match SDFH* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus FIRM
+  incr fixed
+}
+puts "spares: $fixed gates fixed in place"
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $flow_dir/reports/grid_$net.txt
