@@ -608,6 +608,21 @@ the SRAM clock pins than the 8 ps of the constraints, on top of its 10 ps
 margin, so that those inputs leave global routing at least 30 ps above the
 limit. The eco stage then repairs what routing still misses.
 
+The resizer puts a hold buffer halfway between the driver and the load that
+it delays. Where that point lies on a macro or its halo, legalization moves
+the buffer to the nearest free row, which may be on the far side of the
+macro. In release 2.0's placement, 53 of bank 2's 112 count write-data
+flip-flops stand in bank 3's channel, 40 um from the logic in bank 2's
+channel that reads them. Their hold buffers landed beside the flip-flops
+and drove the 37 um wire back with a delay cell (204 ps at SS), and the
+clock tree stage ended at -48.4 ps of setup. ``flow/hold.tcl`` therefore
+moves every new hold buffer that stands on a macro or its halo to the
+centre of its loads before legalization, after the hold repair of the
+clock tree stage and inside the incremental routing of the global routing
+stage. The long wire then stays with the driver that already drove it. The
+same clock tree stage then ended at -5.3 ps, with 115 of its 3,518 hold
+cells moved.
+
 Scan
 ====
 
@@ -651,22 +666,129 @@ setup budget.
      - 546 egress and 1,088 core
      - 1,634, with one lockup latch
 
-The enable reaches its 19,684 SE pins through the buffers of the repair
-passes, which hold each net to 10% under the slew limit on their estimate.
-The worst SE pin reads 309.0 ps at SS after extraction, on a leaf net of 77
-pins over 74 um of wire, whose resistance sets the transition. The flow
-holds a tree of the enable's own (``SCAN_ENABLE_TREE=1``, leaves of at most
-40 pins, each buffer sized to 150 ps at its loads) and a fanout limit for
-every repair pass (``REPAIR_MAX_FANOUT``). The tree alone moved the same
-kind of leaf to the crossing FIFO's read select, up to 390.9 ps. With both
-and a limit of 40, the flow read 287.9 ps at worst after the eco stage,
-with +3.5 ps of setup slack. Both stay off in release 1.2, whose build had
-started before that run, which has not been through sign-off (record "Scan
-enable: slew at the SE pins").
+The enable reaches its SE pins through the trees that the fanout rule gives
+its leaves (section "High-fanout nets"). In release 1.2 it reached them through
+the buffers of the repair passes alone, and the worst SE pin read 298.6 ps at
+SS after extraction, on a leaf of 77 pins over 74 um of wire. The flow still
+holds the earlier trials, an own tree of the enable (``SCAN_ENABLE_TREE=1``)
+and a fanout limit for every repair pass (``REPAIR_MAX_FANOUT``), both off
+(record "Scan enable: slew at the SE pins").
 
 ``scripts/check_scan_shift.py`` shifts a pattern through every chain of the
 final netlist in Icarus and compares it at ``scan_out``. The floorplan check
 traces the chains on the database in CI.
+
+High-fanout nets
+================
+
+The repair passes hold each net to 10% under the slew limit on their own
+estimate, but they leave leaf nets of 41 to 132 pins over 50 to 150 um, and
+extraction adds over 21 ps on such a net. The eco stage cannot split a
+routed net, so the cure comes before global routing. After each repair pass
+of the placement, clock tree and global routing stages, ``flow/fanout.tcl``
+picks every signal net with more than 40 loads, or with a load pin over
+265 ps at SS or FF on the stage's estimate. Clock, supply and tie nets, the
+spare cells' nets and nets that only reach a port are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Net
+     - Cure
+   * - untimed, or slack over 100 ps
+     - a tree, one buffer for each group of at most 40 loads by location,
+       sized to 150 ps at its loads
+   * - register driver with slack over 40 ps
+     - a tree, since a copy of the register belongs in the RTL
+   * - critical, driven by a gate
+     - copies of the driver, about 32 loads each, so that no stage is added
+   * - critical, one load
+     - the next drive strength
+   * - critical, driven by a register
+     - left, and reported; its cure is a copied register in the RTL
+
+In the placement pass, scan inputs stay on their flop's net, because the
+clock tree stage reorders the chains. Global routing fails while a net still
+meets the rule after the last pass. The stages write one line for each net
+they cure.
+
+Spare cells
+===========
+
+Release 2.0 carries clusters of spare cells, so that a later change can be
+made in the metal layers alone. Each cluster holds the 17 cells below, in
+RVT, the threshold voltage of most of the design's cells. None is SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2, BUFx4
+     - 2, 1
+     - inversion, buffering
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - two-input logic
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - complex gates and a two-way select
+   * - XOR2x1
+     - 1
+     - compare and parity
+   * - HB4xp67
+     - 1
+     - hold delay, the flow's hold cell
+   * - SDFHx1
+     - 1
+     - scan flip-flop of the design's own type
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - constants
+
+Clusters stand at the points of a 30 um grid of nine columns and six rows
+centred on the core. Inside the macro row only the west band and the
+channels hold rows, so grid points there are left out and replaced by
+clusters of their own: one per 30 um of the row's height in the west band
+(three), and two in each channel, at a quarter and three quarters of its
+height. A cluster that would reach into a macro's halo moves to the nearest
+free rows. That gives 51 clusters and 867 cells, 1.2% of the placed cells.
+The egress-clock strip is the box of the middle 90% of the ``egress_clk``
+registers on each axis, and the four grid points in it carry an
+``egress_clk`` flip-flop. Every standard cell is then within 28.2 um of
+Manhattan distance of a cluster, against the rule of 30 um. Names are
+``spare_<column>_<row>_<cell>_<index>``, with the column ``w`` for the west
+band and ``c0`` to ``c3`` for the channels.
+
+``flow/spares.tcl`` creates the clusters after global placement and before
+scan stitching, and states the expected counts, which the spare check reads.
+Every gate input is tied to the cluster's TIELO, and no gate output is
+connected. The gates and the tie nets are dont_touch, set after the supplies
+are connected, since a connect stops on a dont_touch instance. A later ECO
+clears it on the cells that it rewires. The cells are legalized with the
+design in the placement stage, and the gates are then fixed. The flip-flops
+stay free, because repair sizes a flop on a long scan hop like any other
+(two of the 51 became SDFHx2 and SDFHx3 in the first build), and a fixed flop
+that grows overlaps its neighbours.
+
+The spare flip-flop is stitched into a chain of its own domain like any
+other, with its data pin tied low and its scan enable on ``scan_en``. It is
+not dont_touch, because the tree builder stops on a dont_touch sink. Its
+clock pin is off the tree while the tree is built, as the SRAM clock pins
+are, and then joins the nearest ungated leaf net of its clock, ahead of the
+scan reorder and hold repair. The spares therefore add no leaf of their own
+and move no SRAM clock feed. A metal-only ECO that takes a spare flip-flop
+changes only its data pin and its loads.
+
+``scripts/check_spares.tcl`` checks the clusters on a database: clusters and
+cells by type against the counts of ``flow/spares.tcl``, each cluster within
+8 x 4 um, every gate input tied, no gate output loaded, each flip-flop on a
+chain and clocked from a leaf of its area's clock, and every standard cell
+within 30 um of a cluster. CI runs it on the global placement, where the
+distance rule is not judged, and ``make signoff`` on the final database.
 
 Thread count
 ============
@@ -804,150 +926,31 @@ and each input's hold arc to at least the netlist's requirement.
 The fakeram macros have no layout in the kit. They stay empty cells in the
 GDS, and the chip's own SRAM layout replaces them.
 
-Statistics-clear ECO
-====================
+Releases
+========
 
-Release 1.3 adds STATS_CLEAR (interface specification, section "Statistics
-clear") to the database of release 1.2 as an ECO. The RTL, testbench and
-flow stages of release 1.2 stay as they are, and ``make signoff`` still
-builds and signs off that database. The change lives in
-``eco/stats_clear``. Its RTL, reference model, testbench and test cases are
-patches that make applies to a copy under ``build/eco/stats_clear/copy``.
-The copy is synthesized with the release's synthesis settings, and that
-netlist is the reference for equivalence. The ECO script edits the
-release's final database.
+Release 1.3 added STATS_CLEAR (interface specification, section "Statistics
+clear") to the final database of release 1.2 as an all-layer ECO, because
+release 1.2 has no spare cells. The ECO placed 224 cells on former filler
+sites and rerouted 1,020 nets, under a sign-off configuration of its own with
+a ``[frozen]`` table against release 1.2. Its patches, script and make rules
+stay in the history at release 1.3's commit, from which ``make signoff``
+rebuilds release 1.2 and then the ECO.
 
-RTL change
-----------
+Release 2.0 is the re-spin that follows. Its RTL, reference model, testbench
+and test cases carry release 1.3's change as its patches state it, so 2.0
+answers every request as 1.3 does. Its synthesized netlist equals that of
+release 1.3's patched copy except for the source paths in the attributes.
+The RTL freeze of 2.0 is the commit that folded the patches in. The clear-to-
+zero fault joined the main configuration's faults. Outline, pins and pin
+order, macro placement, power grid and feed points, the clock-tree plan, the
+scan plan, constraints, modes, corners and the threads of the release build
+are those of release 1.2. What is new is in the flow: the spare cells and the
+fanout rule.
 
-Ingress widens its STATS compare to the opcodes 0x02 and 0x03 by dropping
-the bit-0 term. STATS_CLEAR then waits at the barrier and takes kind STATS.
-A second compare on the pop of a configuration beat is avoided, because
-that pop feeds the worst core path after the clock tree.
-
-The clear is decoded in egress from the request register that writes the
-response queue: valid, kind STATS and opcode bit 0. It reaches the
-counters as an input of ``agg_stats``. In the cycle of the clear each
-counter loads its increment of that cycle in place of the sum. The
-increments are already registered, so the next value is the increment and
-no register is added. Only the dropped counter has an enable, and it loads
-zero when no drop is counted in that cycle.
-
-Netlist change
---------------
-
-The release's netlist decodes the opcode once, in a few gates that ABC
-shared between the FLUSH and STATS compares. The change there needs no new
-cell.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Gate of release 1.2
-     - Change
-   * - XOR2 of the inverted opcode bits 1 and 0, which tells FLUSH or STATS
-       among the opcodes 0x00 to 0x03 and so asks for the barrier
-     - becomes a NAND2 on the same pins (bit 1 or bit 0), so that 0x03
-       also waits
-   * - OR4 that clears bit 0 of the request kind for STATS
-     - its input for opcode bit 0 is joined to its input for inverted bit
-       1, which drops the term, so that 0x03 takes kind 4
-
-The counters take the clear at their D pins. The clear is active low
-(``clear_n``) and also carries the core reset, so that a counter in reset
-loads zero whatever the clear does. The D net of each counter bit is cut
-behind the adder and a gate is put in:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Counter bits
-     - Gate at the D pin
-   * - bits that the increment never reaches
-     - AND2 of the old D and ``clear_n``
-   * - bits that the increment reaches (accepted bit 0, merged, installed,
-       evicted and flushed bits 0 to 2, dropped bits 0 to 3)
-     - AO21 of the old D and ``clear_n``, or the increment bit in the
-       clear cycle, which a NOR2 (NOR3 for dropped, with the drop valid)
-       makes from the increment register's inverted output and ``clear_n``
-
-``clear_n`` is an OR5 of the inverted request valid, the inverted kind bit
-2, a NAND2 of the inverted kind bits 1 and 0, the inverted opcode bit 0 and
-the core reset of egress. Its distribution is built by the script, since
-one net to 192 counter bits repeats the wire-limited slews that the scan
-enable showed (doc section "Scan"). A root buffer drives two buffers for
-each counter, one at the centre of bits 0 to 15 and their increment gates
-(at most 20 loads) and one at the centre of bits 16 to 31 (16 loads).
-
-.. list-table:: Cell estimate, written before the script
-   :header-rows: 1
-
-   * - Cells
-     - Count
-   * - clear decode (NAND2, OR5)
-     - 2
-   * - root buffer
-     - 1
-   * - counter buffers, two for each of six counters
-     - 12
-   * - gates at the D pins, one for each counter bit
-     - 192
-   * - increment gates (NOR2 or NOR3)
-     - 17
-   * - total
-     - 224
-
-The ECO's own sign-off allows at most twice the estimate as added cells,
-448. Hold buffers that a repair adds count there too.
-
-Steps of the script
--------------------
-
-The final database of release 1.2 is filled, so the script removes the
-filler first and restores it last. It then makes the edits above, finding
-every object by query from the register names, which synthesis keeps.
-Each new cell starts at the centre of the pins that it drives, and
-detailed placement moves only the new cells into free sites, with every
-other cell locked. The nets that the change touches lose their wires, and
-are routed globally and in detail while every other net is held as special
-wiring, as in the eco stage. The new cells sit where filler was, under
-wires that passed over the filler, so every net with M1 or M2 metal over a
-new cell, or within six M2 tracks of its ends along the row, is rerouted
-with the change. Held wiring next to a rerouted wire can still leave it no
-legal way, and the router judges its new wires against held wiring by
-fewer rules than against its own, so corner spacing to a held wire passes
-the router. Once the script has written the routed database, a second
-script in a session of its own (``eco/stats_clear/check.tcl``) therefore
-checks the layout around every open net again with the router's checker
-(``check_drc``), in tiles of 20 um read with 2 um of margin, and counts a
-violation only between an open and a held net. In the ECO's own session
-the checker reads the router's state, in which held wiring is still
-special wiring, and found none of the pairs that sign-off found. The
-checker also reports pairs that sign-off passes, 18 of them on the release
-database. The nets that the router's or the checker's violations name are
-written out, and the stage starts again from the release database with
-them open too, because a second detailed route in one session stopped on
-DRT-0218 and DRT-0053. The stage allows six attempts. It then extracts
-parasitics and repairs the change's timing by threshold-voltage swaps,
-which change no wire. Filler is placed again by the finish stage's script, which also repeats its check of
-unfilled sites, and the GDS and the hand-off views are written from the
-result.
-
-Release 1.2 has no spare cells, so the ECO is an all-layer change. A
-metal-only ECO would need spare cells placed before routing, which release
-1.2 lacks.
-
-Sign-off of the ECO
--------------------
-
-``signoff/agg_combiner_stats_clear.toml`` includes the same locked limits
-and adds a ``[frozen]`` table against release 1.2's final database. Ports,
-pins, pin order, outline, placement and the clock tree must be unchanged.
-Equivalence is proved against the copy's synthesized netlist, and every
-own check runs on the ECO's database and netlist. Its goals are no start
-cell moved and at most 448 cells added, and it records the nets rerouted.
-The LEF abstract of the ECO must equal release 1.2's in pins and outline,
-which ``make eco-lef-compare`` shows, and ``make trial`` runs on the ECO's
-views.
+The LEF abstract of release 2.0 is the chip's pin contract. It is committed
+as ``views/agg_combiner.lef``, and sign-off compares every build with it.
+``make contract-compare`` builds release 1.2's floorplan and power grid from
+its commit, writes an abstract of it and compares pins and outline with
+2.0's, and ``make contract-compare-broken`` must see the compare fail on a pin
+moved by one track.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db $flow_dir/4_place.odb
 set block [ord::get_db_block]
@@ -700,7 +701,9 @@ if {$::env(REPAIR_MAX_FANOUT) > 0} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
 fanout_repair placement
+set before_hold [instance_names]
 repair_timing -hold -hold_margin 10 -max_utilization 70
+hold_buffers_beside_loads $before_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_db $flow_dir/5_cts.odb
 set block [ord::get_db_block]
@@ -40,6 +41,7 @@ set sram_inputs [lmap pin [get_pins -of_objects $srams -filter "direction == inp
 }]
 set_clock_uncertainty -hold 28 $sram_clock_pins
 report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 1
+set before_hold [instance_names]
 repair_timing -hold -hold_margin 10 -max_utilization 70
 unset_clock_uncertainty -hold $sram_clock_pins
 report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 1
@@ -48,6 +50,8 @@ report_checks -path_delay min -corner fast -to $sram_inputs -format end -digits 
 # hold repair with inconsistent parasitics (EST-0104).
 fanout_repair global_routing
 global_route -start_incremental
+# moved inside the incremental routing, so that their nets are routed again
+hold_buffers_beside_loads $before_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_incremental_congestion.rpt
 check_placement -verbose
