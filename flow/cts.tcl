@@ -338,8 +338,13 @@ for {set round 1} {$round <= 6} {incr round} {
     # the target is the latest leaf without a delay of its own. A delayed
     # leaf that became the latest only because the delay buffers unloaded
     # its net would otherwise raise every other leaf in the next round.
+    # A delay buffer that drives registers itself, where a chain went on
+    # some sinks of a leaf, counts as delayed. Counted as a free leaf, it
+    # set the target of the second round at 395.2 ps where the latest free
+    # leaf read 379.1 ps, and the rounds kept every leaf that late.
     set free {}
     dict for {leaf leaf_latest} $latest_leaf {
+      if {[string match *skew_delay_* $leaf]} continue
       set gate [expr {[string match ICG* [get_property [get_cells $leaf] ref_name]] ? $leaf : [gate_above [get_cells $leaf]]}]
       if {![dict exists $delayed $leaf] && ($gate eq "" || ![dict exists $delayed $gate])} { lappend free $leaf_latest }
     }
@@ -366,10 +371,21 @@ for {set round 1} {$round <= 6} {incr round} {
       dict for {owner owner_chains} $chains {
         if {$pass eq "gate" && [dict exists $gates $owner]} {
           set owner_latest [tcl::mathfunc::max {*}[lmap leaf [dict get $gates $owner] { dict get $latest_leaf $leaf }]]
-        } elseif {$pass eq "leaf" && ![dict exists $gates $owner] && [dict exists $latest_leaf $owner]} {
+        } elseif {$pass eq "leaf" && ![dict exists $gates $owner]} {
           set gate [gate_above [get_cells $owner]]
           if {$gate ne "" && [dict exists $trimmed $gate]} continue
-          set owner_latest [dict get $latest_leaf $owner]
+          # where a chain went on some sinks of a leaf, the registers hang
+          # on the chain's first buffer, and its arrival counts for the
+          # leaf. Left out, such a chain stayed 16 ps over the target.
+          set arrivals {}
+          if {[dict exists $latest_leaf $owner]} { lappend arrivals [dict get $latest_leaf $owner] }
+          foreach chain $owner_chains {
+            if {![llength $chain]} continue
+            set head [[lindex $chain 0] getName]
+            if {[dict exists $latest_leaf $head]} { lappend arrivals [dict get $latest_leaf $head] }
+          }
+          if {![llength $arrivals]} continue
+          set owner_latest [tcl::mathfunc::max {*}$arrivals]
         } else {
           continue
         }
