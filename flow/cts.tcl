@@ -117,6 +117,52 @@ proc load_centre {iterms} {
   return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
 }
 
+# the second level of each register tree is split the same way where its
+# far load lies over 60 um from its buffer: a copy of the buffer on the
+# same input drives the far half. One such net of 2.0 reached leaves 80 um
+# east of its buffer, whose inputs read up to 428 ps of slew after
+# extraction, and those leaves, the latest of the tree, set the target of
+# the skew rounds.
+set branch_split 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_2_[0-9_]+_(core|egress)_clk_regs$} [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] < 4} continue
+  lassign [$inst getLocation] x y
+  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    lappend xs $load_x
+    lappend ys $load_y
+  }
+  if {$far <= 60000} continue
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]
+  set sorted [lmap item [lsort -integer -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set clone_net [odb::dbNet_create $block [[$output getNet] getName]_split]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach iterm [lrange $sorted $half end] {
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far_half [lrange $sorted $half end]
+  $inst setLocation {*}[load_centre $near]
+  $clone setLocation {*}[load_centre $far_half]
+  $clone setPlacementStatus PLACED
+  puts [format "branch split: %s, far load %.1f um, %d and %d loads" [$inst getName] [expr {$far / 1000.0}] [llength $near] [llength $far_half]]
+  incr branch_split
+}
+puts "long clock branches split: $branch_split"
+
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} continue
@@ -445,6 +491,17 @@ puts "skew: $inserted delay buffers inserted, $removed taken out again"
 # of buffers. Joined before the rounds, two spares 22 and 30 um from a leaf
 # set it 100 ps late on the estimate, and the rounds delayed every other
 # leaf toward it.
+#
+# A spare within 15 um of that register joins the leaf net. A farther one
+# gets a buffer of its own beside the leaf's buffer, on the same input
+# net, so that the long wire hangs on a net of its own at the leaf's depth
+# and the leaf's registers keep their clock. Joined to the leaf net, seven
+# spares in the west band spread one leaf over 131.6 um, and after
+# extraction the spares were clocked up to 391.5 ps at SS and that leaf's
+# registers at 368.1 ps.
+set spare_reach 15000
+set spare_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set spare_count 0
 foreach {inst clock} $spare_clocks {
   lassign [$inst getLocation] x y
   set leaf ""
@@ -462,9 +519,27 @@ foreach {inst clock} $spare_clocks {
     }
   }
   if {$leaf eq ""} { flow_error "no ungated $clock leaf for [$inst getName]" }
-  [$inst findITerm CLK] connect $leaf
-  puts [format "spare clock: %s on %s, %.1f um from its nearest register" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
+  if {$best_distance <= $spare_reach} {
+    [$inst findITerm CLK] connect $leaf
+    puts [format "spare clock: %s on %s, %.1f um from its nearest register" [$inst getName] [$leaf getName] [expr {$best_distance / 1000.0}]]
+    continue
+  }
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $spare_buffer spare_clock_buffer_$spare_count]
+  set buffer_net [odb::dbNet_create $block spare_clock_$spare_count]
+  if {$buffer eq "NULL" || $buffer_net eq "NULL"} { flow_error "spare clock buffer $spare_count: name taken" }
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $buffer_net
+  [$inst findITerm CLK] connect $buffer_net
+  $buffer setLocation {*}[$leaf_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "spare clock: %s on a buffer of its own beside %s, %.1f um from its nearest register" \
+    [$inst getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  incr spare_count
 }
+puts "spare clock buffers: $spare_count"
 # scan chains in clock tree order. A shift path between two leaves fails
 # hold at the fast corner even at zero skew, because the derates act on
 # the clock path that the two flops do not share. Each single-clock part

@@ -357,6 +357,30 @@ if {[llength $xs] < 20} {
   set strip [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
 }
 
+# whether a clock net reaches, through delay buffers only, a leaf buffer
+# whose net clocks a design flip-flop
+proc branch_feeds_register_leaf {net} {
+  set pending [list $net]
+  for {set count 0} {[llength $pending] && $count < 256} {incr count} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[string match skew_delay_* [$inst getName]]} {
+        lappend pending [$output getNet]
+      } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+        foreach load [[$output getNet] getITerms] {
+          set owner [$load getInst]
+          if {[string match {*DF*} [[$owner getMaster] getName]] && ![string match spare_* [$owner getName]]} { return 1 }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # the buffers and gates from a clock pin up to its port
 proc clock_drivers {iterm} {
   set drivers {}
@@ -442,11 +466,21 @@ dict for {label members} $clusters {
       expr {[string match {*DF*} [[$owner getMaster] getName]] && ![string match spare_* [$owner getName]] ? $owner : [continue]}
     }]
     set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
-    if {![string match clkbuf_leaf_* $leaf_driver]} {
-      fail "$name/CLK is on $net_name, driven by '$leaf_driver', not by a leaf buffer of the tree"
-    }
-    if {![llength $others]} {
-      fail "$name/CLK is on $net_name, which clocks no design flip-flop"
+    if {[string match spare_clock_buffer_* $leaf_driver]} {
+      # a buffer of the spare's own beside a leaf buffer: the net above it
+      # must feed, directly or through delay buffers, a leaf buffer that
+      # clocks design flip-flops
+      set branch [expr {[llength $drivers] > 1 ? [[[lindex $drivers 1] getFirstOutput] getNet] : ""}]
+      if {$branch eq "" || ![branch_feeds_register_leaf $branch]} {
+        fail "$name/CLK is on $net_name, whose own buffer $leaf_driver hangs on no net that also feeds a register leaf"
+      }
+    } else {
+      if {![string match clkbuf_leaf_* $leaf_driver]} {
+        fail "$name/CLK is on $net_name, driven by '$leaf_driver', not by a leaf buffer of the tree"
+      }
+      if {![llength $others]} {
+        fail "$name/CLK is on $net_name, which clocks no design flip-flop"
+      }
     }
     if {[llength $drivers]} {
       lassign [$flop getLocation] x y
@@ -471,7 +505,7 @@ dict for {label members} $clusters {
 set place "each on its clock's root port net"
 if {$tree} {
   set farthest_leaf [expr {[dict size $leaf_distance] ? [show [tcl::mathfunc::max {*}[dict values $leaf_distance]]] : "-"}]
-  set place "each on an ungated clkbuf leaf that also clocks design flip-flops, at most $farthest_leaf um from its buffer"
+  set place "each on an ungated clkbuf leaf that also clocks design flip-flops or on a buffer of its own beside one, at most $farthest_leaf um from its buffer"
 }
 summary "5 flops: [dict size $flops] on their tie nets, on scan_en ($on_port_net on the port net itself), on scan chains of their own clock, $egress_count on egress_clk as the strip asks, $place"
 
