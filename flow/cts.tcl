@@ -526,6 +526,14 @@ foreach {inst clock} $spare_clocks {
   }
   set leaf_buffer [[$leaf getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
+  # the buffer and its long wire take about one delay buffer longer than
+  # the leaf's buffer and its wire (38.6 and 14.1 against 28.7 ps for a
+  # spare 68 um away), so it hangs above the last delay buffer of the
+  # leaf's chain where there is one
+  set above [$parent getFirstOutput]
+  if {$above ne "NULL" && [string match skew_delay_* [[$above getInst] getName]]} {
+    set parent [[[$above getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $spare_buffer spare_clock_buffer_$spare_count]
   set buffer_net [odb::dbNet_create $block spare_clock_$spare_count]
   if {$buffer eq "NULL" || $buffer_net eq "NULL"} { flow_error "spare clock buffer $spare_count: name taken" }
@@ -535,8 +543,8 @@ foreach {inst clock} $spare_clocks {
   [$inst findITerm CLK] connect $buffer_net
   $buffer setLocation {*}[$leaf_buffer getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "spare clock: %s on a buffer of its own beside %s, %.1f um from its nearest register" \
-    [$inst getName] [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  puts [format "spare clock: %s on a buffer of its own beside %s, from %s, %.1f um from its nearest register" \
+    [$inst getName] [$leaf_buffer getName] [$parent getName] [expr {$best_distance / 1000.0}]]
   incr spare_count
 }
 puts "spare clock buffers: $spare_count"

@@ -29,6 +29,7 @@ STYLES = {
     "egress_clk_cell": ((230, 60, 60), "fill", 1),
     "core_clk_node": ((0, 0, 0), "fill", 5),
     "egress_clk_node": ((200, 0, 0), "fill", 5),
+    "spare_frame": ((220, 0, 200), "frame", 2),
     "pin": ((0, 0, 0), "fill", 1),
 }
 

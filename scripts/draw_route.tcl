@@ -127,6 +127,28 @@ dict for {inst clock} $tree_cells {
   add_shape [expr {[dict exists $nodes $inst] ? "${clock}_node" : "${clock}_cell"}] [$inst getBBox]
 }
 
+# spare clusters, each framed by the box of its cells
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[string match spare_clock_buffer_* [$inst getName]]} continue
+  if {![regexp {^spare_(.+)_[A-Za-z0-9]+_[0-9]+$} [$inst getName] -> label]} continue
+  set box [$inst getBBox]
+  if {[dict exists $clusters $label]} {
+    lassign [dict get $clusters $label] x0 y0 x1 y1
+    dict set clusters $label [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set clusters $label [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {![dict size $clusters]} { flow_error "no spare cluster in $database" }
+dict for {label corners} $clusters {
+  lassign $corners x0 y0 x1 y1
+  lappend shapes [format "spare_frame %.3f %.3f %.3f %.3f" [expr {$x0 / $micron}] [expr {$y0 / $micron}] \
+    [expr {$x1 / $micron}] [expr {$y1 / $micron}]]
+}
+puts "draw_route: [dict size $clusters] spare clusters framed"
+
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   foreach pin [$term getBPins] { add_shape pin [$pin getBBox] }
