@@ -2,19 +2,19 @@ name,figure,value
 agg_combiner,bench_bank_rate,0.5
 agg_combiner,bench_hot_rate,1
 agg_combiner,bench_uniform_rate,0.9965
-agg_combiner,cell_area_um2,12443.2
+agg_combiner,cell_area_um2,12732
 agg_combiner,core_area_um2,42860.8
 agg_combiner,die_area_um2,44705.1
 agg_combiner,excepted_endpoints,26168
 agg_combiner,exceptions,14
-agg_combiner,hold_slack_ns,0.004249
+agg_combiner,hold_slack_ns,0.002019
 agg_combiner,max_delays_ns,12.159
 agg_combiner,period_ns,0.909
-agg_combiner,power_mw,71.0011
-agg_combiner,setup_slack_ns,0.01303
-agg_combiner,synth_cells,68526
-agg_combiner,timed_endpoints,81179
-agg_combiner,wire_length_um,694713
+agg_combiner,power_mw,71.7156
+agg_combiner,setup_slack_ns,0.00829
+agg_combiner,synth_cells,69052
+agg_combiner,timed_endpoints,81281
+agg_combiner,wire_length_um,709732
 agg_combiner_stats_clear,bench_bank_rate,0.5
 agg_combiner_stats_clear,bench_hot_rate,1
 agg_combiner_stats_clear,bench_uniform_rate,0.9965

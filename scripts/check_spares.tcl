@@ -77,6 +77,9 @@ set spare_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
+  # the clock tree stage's own buffers for far spare flip-flops are clock
+  # cells, not cluster cells; item 5 judges them
+  if {[string match spare_clock_buffer_* $name]} continue
   incr spare_count
   if {![regexp {^spare_([0-9]+_[0-9]+|w_[0-9]+|c[0-9]+_[0-9]+|e_[0-9]+)_([A-Za-z0-9]+)_([0-9]+)$} $name -> label cell index]} {
     lappend odd_names $name

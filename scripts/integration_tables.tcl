@@ -87,13 +87,25 @@ if {$top_row eq "NULL"} {
 }
 
 set stream [open $facts_file w]
+# spare cells, with the clock net of each spare flip-flop
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match spare_clock_buffer_* [$inst getName]]} continue
+  set clock ""
+  set pin [$inst findITerm CLK]
+  if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set clock [[$pin getNet] getName] }
+  lappend spares [format {{"name": %s, "master": %s, "box": %s, "clock": %s}} \
+    [quote [$inst getName]] [quote [[$inst getMaster] getName]] [box_list [$inst getBBox]] [quote $clock]]
+}
+
 puts $stream "{"
 puts $stream "  \"database\": [quote $database],"
 puts $stream "  \"die\": [box_list [$block getDieArea]],"
 puts $stream "  \"core\": [box_list [$block getCoreArea]],"
 puts $stream "  \"top_row\": [box_list [$top_row getBBox]],"
 puts $stream "  \"ports\": \[\n    [join $ports ",\n    "]\n  \],"
-puts $stream "  \"straps\": \[\n    [join $straps ",\n    "]\n  \]"
+puts $stream "  \"straps\": \[\n    [join $straps ",\n    "]\n  \],"
+puts $stream "  \"spares\": \[\n    [join $spares ",\n    "]\n  \]"
 puts $stream "}"
 close $stream
 puts "integration_tables: [llength $ports] ports and [llength $straps] m7 straps of $database in $facts_file"
