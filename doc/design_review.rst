@@ -233,3 +233,90 @@ random unknown opcode no longer draws 0x03. The ingress decode widens its
 STATS compare, which in the netlist turns one XOR2 into a NAND2 and drops
 one input of an OR4, rather than adding a compare on the pop of a
 configuration beat, which feeds the worst core path after the clock tree.
+
+Re-spin with spare cells
+========================
+
+The plan of the re-spin (release 2.0) was reviewed in the same way, by a
+reviewer who had no part in it and read the requirements, the
+implementation plan with its re-spin section, the flow scripts and the run
+records. Nothing was run for the review. The plan was fixed as below. The
+runs named here are those of the record "Re-spin: release 2.0".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - Spare flip-flops on the clock roots before the tree is built become
+       one-sink leaves spread over the core, and the skew rounds delay
+       every leaf toward the latest one. A spare can also become the
+       nearest ungated leaf from which an SRAM clock is fed.
+     - serious
+     - Spare clock pins are off the tree while it is built, as the SRAM
+       pins are, and join the nearest ungated leaf of their clock after
+       the skew rounds. The runs showed that joining the leaf net alone is
+       not enough: seven spares in the west band spread one leaf over
+       131.6 um, and the clock check on eco-10 read 391.5 ps of insertion
+       and 102.3 ps of skew at SS, the latest sinks being spares. A spare
+       more than 15 um from a register of its leaf now takes a buffer of
+       its own beside the leaf's buffer, fed from above the last delay
+       buffer of the leaf's chain (24 of 51), and the second-level nets
+       of the register trees are split where their far load lies over
+       60 um away.
+     - Clock-tree check (``make check-clock-tree``) at SS, TT and FF on the
+       extraction of eco-12 (the views' SPEF of each corner) passes: core 342.5 ps and 77.6 ps at SS, 283.5 and 68.7 ps at TT, 254.7 and 66.2 ps at FF; sign-off's clocks check passes in signoff-12. Leaf count and SRAM feeder leaves
+       against the build without spares (ns-3, ``SPARE_CELLS=0``) by the
+       clock tree stage's log and ``make clock-paths``: 925 leaves from
+       the tree in both (cts-16 adds 24 spare clock buffers), the same
+       feeder leaves for all eight SRAMs, and a final skew target of
+       358.4 against 357.2 ps.
+   * - RS-2
+     - A spare flip-flop on no chain breaks the floorplan rules and the
+       scan shift check, or breaks a chain when it is stitched with its
+       scan enable tied low.
+     - serious
+     - Each spare flop is stitched into a chain of its own domain, scan
+       enable on ``scan_en``, data pin tied low.
+     - The floorplan rules (``make check``, in CI) and the scan shift
+       simulation of all 12 chains pass (19,662 flops, chains of 1,638 and
+       1,639); shift-mode hold at FF in sign-off (+2.0 ps, signoff-12); the spare
+       check's item 5 requires every spare flop on a chain of its clock.
+   * - RS-3
+     - Slew fixed on nets picked by name moves the worst slew to another
+       leaf, and the eco stage cannot split a routed net.
+     - serious
+     - Nets are picked by rule after each repair pass (more than 40
+       loads, or an estimated load slew above 265 ps), with split trees for
+       slack-rich nets, and global routing fails while one remains
+       (``flow/fanout.tcl``).
+     - The rule fixed 563 nets at placement, 0 at the clock tree and 3 to
+       5 at global routing, and every global routing stage passed its
+       check. After the eco stage, 0 pins over 288 ps at SS and FF on sign-off's extraction: 287.3 ps at SS and 232.5 ps at FF at worst (signoff-12).
+   * - RS-4
+     - The west band beside the macro row is left uncovered by the grid,
+       so the ingress cells there lie 42 um or more from a cluster.
+     - medium
+     - Clusters are added by rule where the grid leaves rows uncovered:
+       three in the west band, two in each channel, four in the
+       egress-clock strip.
+     - The spare check's item 6 measures each standard cell's distance to
+       the nearest cluster box and fails above 30 um: 27.65 um at worst on
+       the final databases of eco-10 and eco-12. ``make
+       check-spares-broken`` sees it fail on a copy without a cluster and
+       on one with a spare output connected.
+
+Lesser findings, taken into the plan: names carry an index; the recipe has
+an HB delay cell (17 cells); the spare check takes its counts from the
+creating script; dont_touch is set after the supplies are connected; spare
+gates are fixed after the first legalization; four clusters with
+``egress_clk`` flip-flops in the egress-clock strip; the clear-to-zero fault
+is in the main configuration; and 2.0's synthesis equals the netlist of
+release 1.3's patched copy once the source-path attributes, which name the
+copy's folder, are taken out (440,651 lines, compared after the build of
+both at ``51e24a5`` and at the re-spin's commit).

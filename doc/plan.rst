@@ -570,7 +570,20 @@ that ends more than 25 ps ahead of it gets a chain of BUFx2 cells at its
 input, one for each 22 ps of the gap, and one that a chain has taken more
 than 12.5 ps past it gives back a buffer for each 16 ps. Where only some
 loads of a driver are delayed, their pins are grouped within 20 um and each
-group gets a chain of its own at its centroid.
+group gets a chain of its own at its centroid. The first buffer of such a
+chain drives registers itself, and it counts as delayed: counted as a free
+leaf, one set the second round's target of 2.0 at 395.2 ps where the
+latest free leaf read 379.1 ps. When chains are trimmed, its arrival counts
+for the leaf that owns the chain.
+
+Before the rounds, a second-level net of a register tree whose far load
+lies over 60 um from its buffer is split: a copy of the buffer on the same
+input net drives the far half of its loads, from their centre, so the far
+leaves keep their depth. In 2.0 one such net reached leaves 147 um from its
+buffer, whose inputs read up to 428 ps of slew after extraction, and those
+leaves, the latest of the first round (473.9 ps), set the target. With the
+four second-level nets of the core tree split, the first round's latest
+leaf read 370.1 ps and the rounds ended at a target of 358.4 ps (cts-16).
 
 The rounds first ran on placement estimates. Those read the long
 second-level nets of the register tree far later than they route, and the
@@ -660,11 +673,11 @@ setup budget.
      - Flip-flops
      - Length
    * - 0 to 11
-     - 19,611
-     - 1,634 or 1,635 (mean 1,634.25)
+     - 19,662, of them 51 spares
+     - 1,638 or 1,639 (mean 1,638.5)
    * - 11 (mixed)
-     - 546 egress and 1,088 core
-     - 1,634, with one lockup latch
+     - 550 egress and 1,088 core
+     - 1,638, with one lockup latch
 
 The enable reaches its SE pins through the trees that the fanout rule gives
 its leaves (section "High-fanout nets"). In release 1.2 it reached them through
@@ -778,10 +791,23 @@ The spare flip-flop is stitched into a chain of its own domain like any
 other, with its data pin tied low and its scan enable on ``scan_en``. It is
 not dont_touch, because the tree builder stops on a dont_touch sink. Its
 clock pin is off the tree while the tree is built, as the SRAM clock pins
-are, and then joins the nearest ungated leaf net of its clock, ahead of the
-scan reorder and hold repair. The spares therefore add no leaf of their own
-and move no SRAM clock feed. A metal-only ECO that takes a spare flip-flop
-changes only its data pin and its loads.
+are. After the skew rounds, ahead of the scan reorder and hold repair, it
+joins the ungated leaf of its clock whose register is nearest. A spare
+within 15 um of that register joins the leaf net. A farther one, up to
+68 um away in the west band, gets a BUFx4 of its own beside the leaf's
+buffer, fed from the net above the last delay buffer of the leaf's chain
+(or the leaf's input net where it has no chain), because that buffer and
+its long wire take about one delay buffer longer than the leaf's buffer
+and its wire. 24 of the 51 spares take such a buffer. Joined to the leaf
+nets alone, seven spares spread one leaf over 131.6 um and the core clock
+read 391.5 ps of insertion and 102.3 ps of skew at SS after extraction
+(eco-10); fed from the leaf's input net, the spares were still the latest
+sinks and the skew read 84.1 ps (eco-11); fed from above the last delay
+buffer, 342.5 ps and 77.6 ps (eco-12). Joined or buffered before the
+rounds, a spare's long wire made its leaf the latest, and the rounds
+delayed every other leaf toward it. The spares move no SRAM clock feed. A
+metal-only ECO that takes a spare flip-flop changes only its data pin and
+its loads.
 
 ``scripts/check_spares.tcl`` checks the clusters on a database: clusters and
 cells by type against the counts of ``flow/spares.tcl``, each cluster within

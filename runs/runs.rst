@@ -985,6 +985,106 @@ here is an estimate.
      - DRC and LVS pass
      - 72,295
      - 12,443.2 um2
+   * - synth-7, place-10
+     - release 2.0, main build: synthesis to legal placement with the spare clusters and the fanout rule (563 nets)
+     - +84.4 ps
+     - +293.6 ps
+     - 0
+     - +3.7 ps
+     - not routed
+     - not routed
+     - 69,052 after synthesis
+     - not read
+   * - cts-11
+     - clock tree of release 1.2's flow on 2.0, spares joined after the skew rounds
+     - -48.4 ps
+     - +261.7 ps
+     - -1,442.6 ps
+     - -3.2 ps
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts-12, grt-11, route-9, eco-9
+     - hold buffers on macros moved to their loads; eco-9 left 2 clock-net slew misses
+     - -5.3 ps (cts), +0.5 ps (grt), +16.6 ps (eco)
+     - +151.6 ps (eco)
+     - not read
+     - +4.3 ps (eco)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - cts-13, grt-12, route-10, eco-10
+     - skew rounds count chain buffers that drive registers as delayed; eco-10 left 11 slew misses up to 427.9 ps on one second-level clock net
+     - -0.3 ps (cts), +3.3 ps (grt), +22.2 ps (eco)
+     - not read
+     - not read
+     - +2.2 ps (eco)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - signoff-11
+     - ``signoff run`` on eco-10: SIGNOFF FAIL (27 passed; clocks, electrical, record failed); own clock check 391.5 ps, 102.3 ps of skew at SS
+     - +16.6 ps
+     - not read
+     - 0
+     - +2.3 ps at FF
+     - 0
+     - DRC and LVS pass
+     - not read
+     - 12,866 um2
+   * - cts-14, grt-13, route-11, eco-11
+     - second-level clock nets split, far spares on a buffer of their own; clock check 348.4 ps, skew 84.1 ps at SS
+     - +10.8 ps (cts), +2.0 ps (grt), +20.9 ps (eco)
+     - +261.7 ps (cts)
+     - 0 (eco)
+     - +1.0 ps (eco)
+     - 0
+     - 0
+     - 74,596
+     - 12,726.5 um2
+   * - cts-15
+     - as cts-14 with the spare buffers before the skew rounds; target 374.5 ps, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - ns-1 to ns-3
+     - clock tree stage without spares (``SPARE_CELLS=0``) on the scripts of cts-12, cts-13 and cts-14
+     - -5.2, -2.5, +11.3 ps
+     - not read
+     - not read
+     - -2.7, -2.2, -4.3 ps
+     - not routed
+     - not routed
+     - not read
+     - not read
+   * - cts-16, grt-14, route-12, eco-12
+     - far spares' buffers above the last delay buffer of their leaf's chain; clock check 342.5 ps, 77.6 ps at SS
+     - -1.2 ps (cts), -3.3 ps (grt), +31.9 ps (route, eco)
+     - +261.7 ps (cts)
+     - 0 (eco)
+     - -4.6 ps (grt), +2.0 ps (eco)
+     - 0 (24.16%)
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - signoff-12
+     - ``signoff run --record`` on eco-12: SIGNOFF PASS (30 passed); own checks pass
+     - +8.3 ps
+     - not read
+     - 0
+     - +2.0 ps at FF, +10.0 ps at TT
+     - 0
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
 
@@ -997,6 +1097,6 @@ insertion delay", "Feed array for the VSS drop", "SRAM-input hold and the
 eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
 threshold-voltage swaps and pin joins", "Second closing run", "Release
-1.0", "Eco stage: held wiring", "Third closing run", "Eco stage: clock spacing
+1.0", "Eco stage: held wiring", "Third closing run", "Re-spin: release 2.0", "Eco stage: clock spacing
 trial", "Scan enable: slew at the SE pins", "Release 1.2" and
 "Statistics-clear ECO" describe the runs that decided something.

@@ -15,20 +15,3 @@ agg_combiner,setup_slack_ns,0.00829
 agg_combiner,synth_cells,69052
 agg_combiner,timed_endpoints,81281
 agg_combiner,wire_length_um,709732
-agg_combiner_stats_clear,bench_bank_rate,0.5
-agg_combiner_stats_clear,bench_hot_rate,1
-agg_combiner_stats_clear,bench_uniform_rate,0.9965
-agg_combiner_stats_clear,cell_area_um2,12463.5
-agg_combiner_stats_clear,core_area_um2,42860.8
-agg_combiner_stats_clear,die_area_um2,44705.1
-agg_combiner_stats_clear,excepted_endpoints,26168
-agg_combiner_stats_clear,exceptions,14
-agg_combiner_stats_clear,hold_slack_ns,0.004881
-agg_combiner_stats_clear,max_delays_ns,12.159
-agg_combiner_stats_clear,period_ns,0.909
-agg_combiner_stats_clear,power_mw,71.0073
-agg_combiner_stats_clear,setup_slack_ns,0.013033
-agg_combiner_stats_clear,stats_clear_nets_rerouted,1020
-agg_combiner_stats_clear,synth_cells,69052
-agg_combiner_stats_clear,timed_endpoints,81179
-agg_combiner_stats_clear,wire_length_um,695642

@@ -1,0 +1,298 @@
+=====================
+Re-spin: release 2.0
+=====================
+
+Release 2.0 is the re-spin of the block: release 1.3's function in the RTL,
+51 clusters of spare cells, and the high-fanout leaf nets picked by rule.
+This record covers the first builds of 2.0 in the main build folder, all on
+the flow's pinned ten threads, and the changes to the flow that they led
+to. None of them is a release build: no clean clone has run ``make
+signoff`` at a 2.0 commit yet.
+
+Function
+========
+
+The RTL freeze for 2.0 is ``6ff1ee7``, which folds release 1.3's design and
+bench patches into ``rtl/``, ``model/``, ``tb/`` and ``tests/cases/``. The
+folded trees were compared with a clean checkout of ``51e24a5`` with both
+patches applied and were equal. The clear-to-zero fault is
+``tests/faults/clear_to_zero.patch``, a ``[[fault]]`` of the main
+configuration. The bench caught the early-second-flush fault (DR-14) again
+after the fold (``18f9b27``: the flush segment of the random run now has 12
+groups, then 4), and the dropped-count half of the clear-to-zero fault at
+13 of 56 quarter-cycle offsets of the egress reset instead of one.
+
+Sign-off on the first full build (signoff-11, on eco-10) passed bench (16
+of 16), coverage, mutants (2 of 2), faults (3 of 3), equivalence, gate-level
+simulation, design and the RTL checks; the uniform, hot-group and one-bank
+rates read 0.9965, 1 and 0.5. Three mutants survive, as in release 1.3
+(``mutants.csv`` of signoff-11): 9, ``~bcast_valid`` stuck at 1 in a bank's
+idle term; 90, bit 0 of the constant in the pipeline's credit compare; and
+109, bit 6 of the init index inverted. Reading the RTL, 9 and 109 change
+nothing at the ports; that was argued, not proved. 90 breaks a rule that
+the plan states, and a bench that sees it would have to reach inside the
+design, which sign-off's design check refuses.
+
+2.0's synthesis (synth-7) was compared with the synthesis of release 1.3's
+patched copy, built from a clean archive of ``51e24a5`` with ``make
+sc_synth``. The netlists differ in 20,214 lines, each a source-path
+attribute that names the copy's folder; with those attributes taken out
+both have 440,651 lines and are equal.
+
+Spare cells
+===========
+
+``flow/spares.tcl`` placed 51 clusters of 17 cells (867 cells, 99.7 um2, all
+RVT), four of them with ``egress_clk`` flip-flops, after global placement
+and before scan stitching. The chains hold 19,662 flip-flops, of 1,638 or
+1,639 each, 550 on ``egress_clk``. The floorplan and scan rules and
+sign-off's early check pass on that database, in CI too. ``make
+check-spares`` passes on the final database of eco-10: every cluster
+within 3.73 x 2.16 um, 1,632 gate inputs tied, 765 outputs open, every
+spare flip-flop on a chain of its clock, and every standard cell within
+27.65 um of a cluster. Repair sized four spare flip-flops up (SDFHx2 and
+SDFHx3), those at the end of long scan hops. ``make check-spares-broken``
+fails, as it must, on the copy without a cluster (items 1 and 5) and on the
+copy with a spare output on a design net (item 4).
+
+Clock tree
+==========
+
+The clock tree stage of 2.0 went through four changes, each found from the
+stage's worst paths or its skew rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result (estimates at SS)
+   * - cts-11
+     - the flow of release 1.2, spares joined after the skew rounds
+     - setup -48.4 ps. The worst paths run from bank 2's count write-data
+       flip-flops, 53 of which stand in bank 3's channel, 40 um from the
+       logic in bank 2's channel. Hold repair put delay cells halfway, on
+       the macro between them, and legalization moved them beside the
+       flip-flops, where they drove the 37 um wire back (204 ps at SS).
+   * - cts-12
+     - hold buffers on a macro or its halo go to the centre of their loads
+       (``flow/hold.tcl``)
+     - setup -5.3 ps, 115 of 3,518 hold cells moved; skew target 393.4 ps,
+       latest leaf 409.3 ps
+   * - cts-13
+     - skew rounds: a delay buffer that drives registers counts as delayed
+       when the target is set, and for its leaf when chains are trimmed
+     - setup -0.3 ps; target 379.1 ps, latest leaf 395.0 ps. The first
+       round's latest leaf (473.9 ps) hangs on a second-level net whose
+       far loads stand 147 um from its buffer.
+   * - cts-14
+     - second-level nets of the register trees split where the far load
+       lies over 60 um from the buffer (four nets); a spare more than 15 um
+       from a register of its leaf gets a buffer of its own beside the
+       leaf's buffer (24 spares)
+     - setup +10.8 ps, hold -4.3 ps; first round's latest leaf 370.1 ps,
+       target 358.4 ps, latest sink 367.8 ps (a spare)
+   * - cts-15
+     - as cts-14, with the spares' own buffers joined before the rounds
+     - target 374.5 ps, set by the spares' buffers; stopped
+   * - cts-16
+     - as cts-14, with the spare's buffer above the last delay buffer of
+       the leaf's chain, since its buffer and long wire took about one
+       delay buffer longer than the leaf's buffer (38.6 and 14.1 against
+       28.7 ps for a spare 68 um away)
+     - setup -1.2 ps, hold -4.3 ps; target 358.4 ps, latest sink 346.6 ps,
+       earliest 302.3 ps (both spares)
+
+Two attempts were stopped in the first round: joining the spares before
+the split of long leaves, with the split repeated, put one leaf at 566 ps,
+and a buffer placed at the spare itself, fed from the leaf's input net,
+put its leaf at 568 ps. Both move the long wire onto a net that feeds other
+leaves.
+
+A build without spares (``SPARE_CELLS=0``, ns-3, the scripts of cts-14,
+which differ from cts-16's only in how a spare is joined) gives 925 leaves
+from the tree and its split as the build with spares does (cts-16 adds the
+24 spare clock buffers), the same SRAM feeder
+leaves for all eight macros, a final skew target of 357.2 ps against
+358.4 ps, and its latest sink at 342.7 ps against the spares' 367.8 ps
+(``make clock-paths``, estimates). Since cts-14 one SRAM clock is fed
+beside the split copy of a second-level buffer, in both builds, where
+release 1.2 fed it beside leaf 11.
+
+After extraction (``make check-clock-tree`` on the eco stage's parasitics,
+no derates), the core clock read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion SS
+     - Skew SS
+     - Skew TT
+     - Skew FF
+     - Latest sink at SS
+   * - eco-10 (cts-13)
+     - 391.5 ps
+     - 102.3 ps
+     - 89.1 ps
+     - 80.8 ps
+     - spare_w_2 (registers up to 368.1 ps)
+   * - eco-11 (cts-14)
+     - 348.4 ps
+     - 84.1 ps
+     - 59.7 ps
+     - 52.8 ps
+     - spare_0_1
+   * - eco-12 (cts-16)
+     - 342.5 ps
+     - 77.6 ps
+     - 66.7 ps
+     - 60.6 ps
+     - a crossing FIFO word register; the earliest sink is a spare
+   * - release 1.2 (eco-8)
+     - 332.3 ps
+     - 58.9 ps
+     - 45.3 ps
+     - 46.1 ps
+     - a register
+
+The limits are 350 ps and 80 ps at every corner. eco-11 missed the skew
+at SS by 4.1 ps, with a spare flip-flop as the latest sink and a bank 2
+pipeline register as the earliest (264.4 ps); sign-off's own clocks check
+on eco-11 (``--only clocks,electrical``) passed, since it judges port skew
+and clock pin slew, not the tree's spread. eco-12 meets both limits at
+every corner, with 7.5 ps of insertion and 2.4 ps of skew to spare at SS.
+
+High-fanout nets
+================
+
+``flow/fanout.tcl`` picks nets after each repair pass: 563 at placement
+(1,132 tree buffers, no clone), none at the clock tree stage, three to five
+at global routing, and global routing then finds none left. Placement
+ended at +84.4 ps of setup and +3.7 ps of hold (release 1.2: +40.1 and
+-0.8 ps).
+
+Routing and the eco stage
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global routing
+     - Detailed routing
+     - Eco stage
+   * - eco-9 (cts-12)
+     - grt-11: +0.5 ps, hold +0.6 ps
+     - route-9: +16.6 ps, 0 violations
+     - +16.6 ps, hold +4.3 ps, 2 slew misses on clock nets (330.9 ps)
+   * - eco-10 (cts-13)
+     - grt-12: +3.3 ps, hold +4.9 ps
+     - route-10: +22.2 ps, 0 violations
+     - +22.2 ps, hold +2.2 ps, 11 slew misses up to 427.9 ps, all inputs
+       of leaf buffers on the long second-level net; 13 pins over 288 ps
+   * - eco-11 (cts-14)
+     - grt-13: +2.0 ps, hold -4.4 ps (85 endpoints)
+     - route-11: +20.9 ps, 0 violations
+     - +20.9 ps, hold +1.0 ps after 62 threshold-voltage swaps, 0 slew
+       misses, 0 pins over 288 ps
+   * - eco-12 (cts-16)
+     - grt-14: -3.3 ps (8 endpoints), hold -4.6 ps (77 endpoints)
+     - route-12: +31.9 ps, hold -7.4 ps, 0 violations
+     - +31.9 ps, hold +2.0 ps after 115 swaps for hold and 11 cells added
+       or resized, 0 slew misses, 0 pins over 288 ps
+
+Global routing of cts-14 and cts-16 closed neither setup nor hold in the
+stage (2.0 and -3.3 ps, 85 and 77 hold endpoints), where release 1.2's
+grt-10 left +2.1 and +9.8 ps; detailed routing and the eco stage then
+closed both on the flow's extraction. Why the stage's hold repair, which
+reached +10 ps on its own estimate, ended under zero after the incremental
+routing was not looked into.
+
+eco-12 has 74,654 cells without taps and fill and 12,732.0 um2 of cells:
+55.9% of the core with the macros, 40.3% of the area beside them, and
+18.6% SLVT. Less the 867 spare cells (99.7 um2) and the 24 spare clock
+buffers (2.4 um2), the same database has 73,763 cells and 12,629.9 um2,
+55.7% and 39.9%. Those figures take the spares out of eco-12; no build
+without spares was routed. Utilization at floorplan is 50.03% of the
+frozen core (release 1.2: 49.97%).
+
+Sign-off
+========
+
+``signoff run signoff/agg_combiner.toml --record`` on eco-12 (signoff-12,
+ten jobs) gave SIGNOFF PASS with 30 checks passed, ``[[rebuilt]]`` against
+the committed LEF abstract among them, and wrote ``runs/signoff.csv``. The
+project's own checks pass on the same build: scan shift on all 12 chains,
+reset, clock tree, SLVT share, GDS layers, final floorplan and the spare
+check. The stages from the clock tree to the eco stage of that build ran in
+a trial folder (cts-16 to eco-12) with the scripts of ``d7b4293`` and the
+main build's placement, and were copied into the main build folder, where
+the stage hashes matched; finish, GDS and views ran there. Sign-off on
+eco-10 (signoff-11) had failed clocks (port skew and clock pin slew at
+spare flip-flops), electrical (11 clock-net pins up to 428 ps) and record
+(the recorded figures were release 1.2's).
+
+Against release 1.2
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eco-8, signoff-7)
+     - 2.0 (eco-12, signoff-12)
+   * - core setup WNS at SS
+     - +13.0 ps
+     - +8.3 ps (the flow's extraction read +31.9 ps)
+   * - hold WNS at FF, TT, SS
+     - +4.2, +14.5, +25.9 ps
+     - +2.0, +10.0, +22.2 ps
+   * - worst slew at SS, FF
+     - 298.6, 303.4 ps
+     - 287.3, 232.5 ps; 0 pins over 288 ps
+   * - core insertion and skew at SS
+     - 332.3 ps, 58.9 ps
+     - 342.5 ps, 77.6 ps
+   * - core insertion and skew at FF
+     - 241.7 ps, 46.1 ps
+     - 254.7 ps, 66.2 ps
+   * - cells without taps and fill
+     - 72,295
+     - 74,654 (867 spares)
+   * - cell area
+     - 12,443.2 um2
+     - 12,732.0 um2
+   * - SLVT share
+     - 18.1%
+     - 18.6%
+   * - IR drop VDD, VSS
+     - 2.15%, 1.83%
+     - 1.94%, 1.67%
+   * - power at SS (estimate)
+     - 71.0 mW
+     - 71.7 mW
+   * - wire
+     - 694,713 um
+     - 709,732 um
+
+The re-spin gives up 4.7 ps of setup, 2.2 ps of hold at FF, 10.2 ps of
+insertion and 18.7 ps of skew at SS against release 1.2. The skew's ends
+are a spare flip-flop (earliest) and a crossing FIFO register (latest); the
+spares' clocks reach them over up to 73 um of wire. Whether the setup and
+hold losses come from the spares, the fanout trees or the clock tree
+changes was not separated; a build without spares was taken only to the
+clock tree stage.
+
+Open
+====
+
+- The release build (a clean clone, ``make signoff SIGNOFF_ARGS=--record``,
+  ``--release``, the drc group on seeds 1, 2 and 3) and ``make trial`` on
+  2.0's views have not run.
+- 2.4 ps of skew margin at SS remain.
+- The flow's extraction reads setup 23.6 ps better than sign-off's (+31.9
+  against +8.3 ps); in release 1.2 both read +13.0 ps. Not looked into.
+- Once in this record a clock tree stage of the build without spares
+  stopped with a Tcl error in the scan reorder (``can't read "path"``),
+  on scripts that were then changed; its cause was not found.

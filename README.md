@@ -10,181 +10,117 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-8 (release 1.2), drawn from the final database by `make picture`.
-Cells are coloured by unit: ingress blue, bank queues violet, bank pipelines
-green, egress orange, and the egress output stage on the egress clock
-yellow. The eight SRAM macros are outlined in a row across the middle, each
-bank a mirrored key/sum macro and a count macro facing across a 14.4 um
-channel. The `core_clk` tree is drawn in black and the `egress_clk` tree in
+Routed layout of run eco-12 (release 2.0, main build), drawn from the final
+database by `make picture`. Cells are coloured by unit: ingress blue, bank
+queues violet, bank pipelines green, egress orange, and the egress output
+stage on the egress clock yellow. The eight SRAM macros are outlined in a
+row across the middle, each bank a mirrored key/sum macro and a count macro
+facing across a 14.4 um channel. The 51 spare cell clusters are framed in
+magenta. The `core_clk` tree is drawn in black and the `egress_clk` tree in
 red, heavy where a net carries an eighth or more of its clock's sinks. Leaf
 clock nets and power straps are left out.
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 is release 1.2 with one functional change made as an ECO:
-configuration opcode 0x03 (STATS_CLEAR) reads the six statistics counters
-and restarts them at the edge that writes its response (interface
-specification, section "Statistics clear"). The RTL, testbench and flow
-stages of release 1.2 are unchanged, so `make signoff` still builds and
-signs off release 1.2's database. It then applies the ECO in
-`eco/stats_clear/`: the RTL, model, testbench and case patches go to a copy
-under `build/eco/stats_clear/copy`, whose synthesis with the release's
-settings is the reference for equivalence, and the ECO script edits
-release 1.2's final database. Release 1.2 has no spare cells, and a
-metal-only ECO needs spare cells placed before routing, so this is an
-all-layer ECO. It has its own sign-off configuration,
-`signoff/agg_combiner_stats_clear.toml`, with the same locked limits, a
-`[frozen]` table against release 1.2's final database (ports, pins, pin
-order, outline, placement and clock tree) and its own goals.
+Release 2.0 is the re-spin of the block: the same pins, outline, macros,
+power grid, clocks, modes and constraints, with release 1.3's statistics
+clear (opcode 0x03) in the RTL instead of an ECO, 51 clusters of spare
+cells for later metal-only changes, and the high-fanout leaf nets picked by
+rule before global routing (implementation plan, sections "Spare cells" and
+"High-fanout nets"; record "Re-spin: release 2.0"). The RTL freeze is
+`6ff1ee7`. `make signoff` builds only release 2.0 and signs it off with
+`signoff/agg_combiner.toml`.
 
-Release 1.3 is commit `51e24a5`: the flow and ECO scripts of `c0baa94`
-with the pending list emptied, built in a clean clone with an empty build
-and an empty home. The clone was made at `1699739` and ran
-`make finish gds views`, which rebuilt release 1.2 from synthesis to its
-views with every stage hash equal to release 1.2's. It was then moved to
-`c0baa94`, which changes only the ECO's scripts and documents, and ran
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`: the ECO stage (run
-sc-7), its views, both sign-offs and the own checks. Routing and DRC of the
-ECO then failed only on their pending rows, which named nothing that still
-failed; the rows were removed (`51e24a5`) and `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=7` ran again on the same build, which
-rebuilt nothing (record "Statistics-clear ECO", runs sc-7, signoff-10 and
-signoff-sc-4).
+**Release 2.0 is not released yet.** It is signed off in the main build: `make
+signoff`'s stages at `d7b4293` (runs synth-7, place-10, cts-16, grt-14,
+route-12 and eco-12, record "Re-spin: release 2.0") and `signoff run
+signoff/agg_combiner.toml --record` on that build (signoff-12, `b06fc81`)
+gave **SIGNOFF PASS** with 30 checks passed, the LEF contract check
+(`[[rebuilt]]`) among them, and the project's own checks pass: scan shift
+on all 12 chains, reset, clock tree (core 342.5 ps of insertion and 77.6 ps
+of skew at SS), SLVT share, GDS layers, final floorplan and the spare
+check. The stages of that build were not all run in one `make` from an
+empty folder: the clock tree to the eco stage ran in a trial folder with the
+same scripts and inputs (equal stage hashes) and were copied in. The release
+build, one `make signoff SIGNOFF_ARGS=--record` in a clean clone with an
+empty build and home, `signoff run --release`, the drc group with `--seed`
+1, 2 and 3 and `make trial` on its views, has not run.
 
-**Release 1.3 is signed off**: signoff-sc-4 gave SIGNOFF PASS with 30
-checks passed, `[frozen]` and equivalence against the copy's synthesis
-among them. **Release 1.2 is signed off again** by the same `make signoff`:
-signoff-10 gave SIGNOFF PASS with 29 checks passed and its recorded figures
-equal to signoff-7. `signoff run --release` on both configurations of the
-same build then gave SIGNOFF PASS: release 1.3 with 31 checks passed
-(its record check equal to signoff-sc-4's figures) and release 1.2 with 30
-(record equal to signoff-7).
+Open in release 2.0:
 
-| Target of the ECO | Goal | Measured | Run |
-|---|---|---|---|
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged from release 1.2's final database | all six pass | signoff-sc-4 |
-| equivalence against the copy's synthesis | proved | passes (scan_en = 0) | signoff-sc-4 |
-| cells moved | 0 | 0 | signoff-sc-4 |
-| cells added | at most 448 (twice the plan's 224) | 224, none removed, 1 resized (the XOR2 that became a NAND2) | signoff-sc-4 |
-| nets rerouted | recorded | 1,020 | signoff-sc-4 |
-| core setup WNS (SS) | 0 | +13.0 ps, as release 1.2 | signoff-sc-4 |
-| hold WNS | 0 | +4.9 ps at FF, +14.5 ps at TT, +25.9 ps at SS | signoff-sc-4 |
-| slew (SS, FF) | 320 ps | 298.6 ps, 303.4 ps, the release's scan-enable pin; 261.1 ps at worst on a pin of a new cell (flow extraction) | signoff-sc-4, sc-7 |
-| routing, DRC | no violation | 0 router violations, 0 rule violations; DRC 0 on the 94 windows of the default draw and 0 on each of seeds 1, 2 and 3 | signoff-sc-4; drc group with `--seed` |
-| testbench, coverage, mutants, the clear-to-zero fault | sign-off's bars | pass; 100% lines and branches, 29 of 30 and 18 of 20 mutants; the fault is caught | signoff-sc-4 |
-| own checks on the ECO | scan shift, reset, clock tree, SLVT share, GDS layers, floorplan | all pass (SLVT 18.1% of 72,519 cells; core clock insertion 332.3 ps, skew 58.9 ps at SS) | own checks of the release build |
-| LEF abstract | pins and outline of release 1.2 | 548 pins, 616 shapes and the outline equal | `make stats-clear-lef-compare` on the release build |
-| placement trial | as release 1.2 | passes with release 1.2's figures | `make stats-clear-trial` on the views of sc-7 |
-| power, IR drop | estimate; at most 2.5% | 71.0 mW; 2.17% | signoff-sc-4 |
+- the release build and its checks, as above; `make trial` has not run on
+  2.0's views,
+- margins given up against release 1.2: setup at SS +8.3 ps (release 1.2:
+  +13.0 ps) and hold at FF +2.0 ps (+4.2 ps) on sign-off's extraction, core
+  insertion at SS 342.5 ps (332.3 ps) and skew 77.6 ps (58.9 ps) by the
+  clock check. The earliest core sink at SS is a spare flip-flop and the
+  latest a crossing FIFO register; 24 spares are clocked over up to 73 um
+  of wire through a buffer of their own (record "Re-spin: release 2.0"),
+- three mutants survive in unchanged logic (bank idle term, credit compare
+  constant, init index bit); they are listed, not cured, in the record,
+- the flow's own extraction reads setup 23.6 ps better than sign-off's
+  (+31.9 against +8.3 ps); the gap was not looked into,
+- global routing ends with hold under zero (77 endpoints, -4.6 ps) and the
+  eco stage closes it by 115 threshold-voltage swaps.
 
-The ECO stage took four attempts and 40.5 minutes in the release build:
-after each, the router's checker reads the written database in a session
-of its own and opens the held nets that a violation names for the next
-attempt (13, then 3, then 0 pairs of a rerouted and a held net). Its repair
-step made no swap.
+## Earlier releases
 
-Open in release 1.3, besides release 1.2's items below:
+Each earlier release is rebuilt from its own commit: a clone checked out at
+the commit, an empty `build/` and `make signoff`.
 
-- the ECO stage reroutes 1,020 nets for 224 cells, because the new cells
-  sit where filler was, under wires that passed over it, and the check
-  opens more held nets in each attempt,
-- the release's layout picture is kept: the ECO's cells lie in the egress
-  area and change nothing at this scale,
-- the dropped-count half of the clear-to-zero fault is caught only at one
-  offset of the egress reset, and three mutants survive in unchanged logic
-  (bank idle and pipeline credit and init logic). Release 1.2's draw also
-  caught 29 of 30 and 18 of 20; whether its survivors are the same was not
-  compared.
-
-## Release 1.2
-
-Release 1.2 is commit `051cdd8`, built by one `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=12` (no thread count; the jobs set only
-sign-off's parallelism) in a clean clone with an empty build and an empty
-home (runs synth-6 to eco-8 and signoff-7, record "Release 1.2"). **It is
-signed off:** sign-off (signoff 1.6d) gave SIGNOFF PASS with 29 checks
-passed, `signoff run --release` on the same build gave SIGNOFF PASS with
-30 passed (its record check equal to signoff-7), the drc group passed on
-three further draws of 94 DRC windows each, and the project's own checks
-and the placement trial of the views pass. Later commits change only records, documents, and
-scripts that no stage reads (the drive-path report and the thread trial).
-
-Closed in this release:
-
-- every stage of the flow runs on the release's ten threads whatever
-  `NUM_THREADS` says, so a plain `make signoff` rebuilds the release.
-  Every stage from global placement to fill gave the same database on
-  four threads as on ten (`make thread-trial`); the views were not tried,
-- each corner has an early Liberty model besides the late one, with each
-  clock-to-output arc at the early arrival. `make trial` bounds the early
-  arcs (1.2 to 1.4 ps earlier than the netlist) and the hold arcs (equal
-  to the netlist's), and `make trial-broken` fails on an early arc made
-  20 ps late,
-- the scan enable's distribution was read stage by stage: the worst pin
-  sits on a leaf net of 77 pins over 74 um of wire, whose resistance sets
-  its transition. The eco stage now holds slew 10% under the limit by
-  swaps, which took the worst slew at SS from 309.0 to 298.6 ps,
-- the pin, port cell, feed point and clock tables of the integration notes
-  are generated from the release database (`make integration-tables`),
-- `make eco-spacing-trial` routes a new wire beside a clock wire under a
-  spacing rule: it keeps the rule with the eco stage's widening of held
-  clock metal (0.120 um against 0.048 um) and breaks it without
-  (0.024 um).
-
-Open:
-
-- the worst slew is 298.6 ps at SS and 303.4 ps at FF, against the aim of
-  about 290 ps. A tree of the enable's own with a fanout limit of 40 on
-  every repair pass read 287.9 ps at worst after the eco stage, with
-  +3.5 ps of setup, in run se-2, which has not been through sign-off and
-  is not in this release (record "Scan enable: slew at the SE pins"),
-- the eco stage does not split nets: 45 pins stay over 288 ps after its
-  swaps, because repair_design on the routed database stops on RSZ-0074,
-- the core insertion delay at SS is 332.3 ps, 17.7 ps from the limit,
-- the eco stage's widening of held clock metal keeps new wires a track
-  farther than the rule asks, and only M4 under a tree builder's rule was
-  exercised.
-
-Earlier releases: 1.1 (commit `276b04f`, record "Third closing run") and
-1.0 (commit `58c2aa7`, record "Release 1.0").
+- **1.3**, commit `51e24a5`, signed off (signoff-sc-4, SIGNOFF PASS, 30
+  checks; `--release` 31). Release 1.2 with the statistics clear applied by
+  an all-layer ECO to release 1.2's final database, in its own
+  configuration. `make signoff` at that commit builds release 1.2, then the
+  ECO and its views, and runs both configurations (record "Statistics-clear
+  ECO").
+- **1.2**, commit `051cdd8`, signed off (signoff-7, SIGNOFF PASS, 29 checks;
+  `--release` 30; drc group on three further draws). Its figures are the
+  comparison column of the targets table below (record "Release 1.2").
+- **1.1**, commit `276b04f` (record "Third closing run"), and **1.0**, commit
+  `58c2aa7` (record "Release 1.0").
 
 ## Targets and measured results
 
 SRAM paths rest on the macro's typical-only Liberty, so every timing figure
 that includes one is an estimate. Timing is at SS with 5% OCV (10% on the
 SRAMs) and the specification's uncertainty, hold at FF, SS and TT. Every
-figure is from the build of release 1.2 (runs synth-6 to eco-8 and
-signoff-7) unless the table names another.
+figure is from the main build of release 2.0 (runs synth-7 to eco-12 and
+signoff-12) unless the table names another; release 1.2's figure follows
+in brackets where the re-spin moved it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock setup WNS (SS) | 0 | +13.0 ps; `shift` at least +4.62 ns | signoff-7 |
-| egress clock setup WNS (SS) | 0 | +232.4 ps | signoff-7 |
-| hold WNS, every mode and corner | 0 | +4.2 ps at FF, +14.5 ps at TT, +25.9 ps at SS (core); egress +12.4 ps at FF | signoff-7 |
-| routing | no violation | 0 from the router (route-8, eco-8); routing check passes | signoff-7 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-7 |
-| static IR drop | at most 2.5% per rail | 2.15% VDD, 1.83% VSS | signoff-7 |
-| clock pin slew | at most 60 ps | 45.3 ps; clocks check passes | signoff-7 |
-| slew, capacitance (SS) | Liberty limits (320 ps) | worst slew 298.6 ps (303.4 ps at FF), capacitance 12.4 fF of 23.0 fF | signoff-7 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 332.3 ps, 58.9 ps at SS; 268.8 ps, 45.3 ps at TT; 241.7 ps, 46.1 ps at FF. Egress 212.5 ps, 34.1 ps at SS; 173.0 ps, 30.5 ps at TT; 153.8 ps, 29.7 ps at FF | own check on the SPEF of eco-8 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-7 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-7 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-7 |
-| line and branch coverage | at least 90% | 100%, 100% | signoff-7 |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-7 |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 72,295 without taps and fill | signoff-7 on eco-8 |
-| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-7 |
-| utilization at floorplan | 50% | 49.97% of the frozen core | floorplan of the release build |
-| SLVT share | at most 35% | 18.1% of 72,295 cells (16.9% with fill) | own check on eco-8 |
-| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of the release build |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-8 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,634 or 1,635 flops; shift simulation passes on every chain | own checks on the final netlist of eco-8 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-8 |
-| global routing overflow | none before detailed routing | 0 (23.60% of the resources used) | grt-10 |
-| placement trial of the views | late arcs within 5 ps of the netlist; early arcs no later and within 5 ps; hold arcs no smaller and within 5 ps | late arcs within 0.4 ps, early arcs 1.2 to 1.4 ps earlier, hold arcs equal, at SS, TT and FF | `make trial` on the views of eco-8 |
+| setup WNS (SS), every mode | 0 | +8.3 ps, bank 1 pipeline (release 1.2: +13.0 ps); `shift` +4.58 ns | signoff-12 |
+| hold WNS, every mode and corner | 0 | +2.0 ps at FF, +10.0 ps at TT, +22.2 ps at SS (+4.2, +14.5, +25.9 ps) | signoff-12 |
+| routing | no violation | 0 from the router (route-12, eco-12); routing check passes | signoff-12 |
+| DRC, LVS | no class of error beyond a stock block's | both pass; DRC 0 on the 94 windows of the default draw | signoff-12 |
+| static IR drop | at most 2.5% per rail | 1.94% VDD, 1.67% VSS (2.15%, 1.83%) | signoff-12 |
+| clock pin slew | at most 60 ps | 47.3 ps at TT, a spare flip-flop (45.3 ps); clocks check passes | signoff-12 |
+| slew, capacitance | Liberty limits (320 ps), aim 288 ps | worst slew 287.3 ps at SS, 232.5 ps at FF, 0 pins over 288 ps (298.6, 303.4 ps); capacitance 15.8 fF of 23.0 fF | signoff-12 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 342.5 ps, 77.6 ps at SS; 283.5 ps, 68.7 ps at TT; 254.7 ps, 66.2 ps at FF (332.3 ps, 58.9 ps at SS). Egress 217.0 ps, 42.4 ps at SS; 169.8 ps, 28.7 ps at TT; 148.9 ps, 24.8 ps at FF | own check on the views' SPEF of eco-12 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-12 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-12 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-12 |
+| line and branch coverage | at least 90% | 100%, 100% | signoff-12 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-12 |
+| review and fix faults | caught | 3 of 3, the clear-to-zero fault among them | signoff-12 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 74,654 without taps and fill, 867 of them spares (72,295) | eco-12 |
+| cell area, final utilization | recorded | 12,732.0 um2, 55.9% of the core with macros; less the spares and their 24 clock buffers 12,629.9 um2, 55.7% | eco-12 |
+| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-12 |
+| utilization at floorplan | 50% | 50.03% of the frozen core (49.97%) | floorplan of the main build |
+| SLVT share | at most 35% | 18.6% of 74,654 cells (17.2% with fill), none of them spares (18.1%) | own check on eco-12 |
+| spare clusters | about 50 clusters, about 850 cells, every cell within 30 um | 51 clusters of 17 cells, 867 cells, farthest cell 27.65 um | own check on eco-12 |
+| pins, outline | those of release 1.3 | 548 pins, 616 shapes and the outline equal to a floorplan of `051cdd8`; `[[rebuilt]]` against `views/agg_combiner.lef` passes | `make contract-compare`, signoff-12 |
+| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of the main build |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-12 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,638 or 1,639 flops, the 51 spares included; shift simulation passes on every chain | own checks on the final netlist of eco-12 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-12 |
+| global routing overflow | none before detailed routing | 0 (24.16% of the resources used) | grt-14 |
+| placement trial of the views | late arcs within 5 ps of the netlist, early and hold arcs bounded | not run on 2.0's views; release 1.2's views passed | `make trial` |
 
-Power at SS on the sustained workload is 71.0 mW, of which 49.4 mW is the
-SRAMs' stated figure, so it is an estimate (signoff-7).
+Power at SS on the sustained workload is 71.7 mW (71.0 mW), of which
+49.4 mW is the SRAMs' stated figure, so it is an estimate (signoff-12).
 
 ## Building
 
@@ -198,12 +134,8 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the review faults by sign-off beside the flow through global placement and scan stitching, then the floorplan and scan rules and sign-off's early constraint check on that database, beside design, testbench, coverage, mutants and the clear-to-zero fault of the statistics-clear ECO's configuration on its patched copy (16.9 minutes in the CI of the landing of release 1.2, before the ECO's checks were added; 20.0 minutes for `.ci/run` in a clean clone of `c0baa94` with an empty home, run at low priority beside the ECO stage of the release build). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
-| `make signoff` | every stage to the GDS and the views of release 1.2, then the statistics-clear ECO and its views (release 1.3), then the whole `signoff run` of each configuration with the project's own checks beside each; about three hours. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
-| `make stats-clear`, `stats-clear-views` | the ECO of release 1.3 under `build/eco/stats_clear/`: the patched copy of the sources (`sc_copy`), its synthesis with the release's settings (`sc_synth`), the ECO script on release 1.2's final database (`sc_edit`, up to six attempts, each checked by `eco/stats_clear/check.tcl` in a session of its own), filler and the unfilled-site check (`sc_finish`), the GDS and the hand-off views |
-| `make stats-clear-signoff` | `signoff run signoff/agg_combiner_stats_clear.toml` with the project's own checks on the ECO's database and netlist |
-| `make stats-clear-lef-compare` | the ECO's LEF abstract against release 1.2's, pin by pin and the outline; `make stats-clear-lef-compare-broken` must see it fail on a pin moved by one track |
-| `make stats-clear-trial` | `make trial` on the views of release 1.3 |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database (17.7 minutes for `.ci/run` in a clean clone of `d7b4293` with an empty home, beside a sign-off run). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
+| `make signoff` | every stage to the GDS and the views of release 2.0, then the whole `signoff run signoff/agg_combiner.toml` with the project's own checks beside it. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | `build/flow/final.gds`, streamed with the seven-layer layer map, then checked for M8, M9, V7 and V8 shapes |
@@ -213,12 +145,15 @@ GNU make and Python 3.
 | `make check` | floorplan and scan rules (frozen outline, utilization, macros, pins, supplies, constraints, chains) on the global placement |
 | `make early` | `signoff run --early` on the global placement |
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-gds-layers`, `check-clock-tree` | the project's own checks beside sign-off |
+| `make check-spares` | the spare clusters on the newest database (`CHECK_DB`): counts by type against `flow/spares.tcl`, boxes, ties, open outputs, each spare flip-flop on a chain and on an ungated leaf of its clock, and every standard cell within 30 um of a cluster (not judged before legalization). `make check-spares-broken` must see it fail on a copy without a cluster and on one with a spare output connected |
+| `make contract-compare` | the build's LEF abstract against one written from a floorplan of release 1.2's commit (`make contract-floorplan`), pin by pin and the outline; `make contract-compare-broken` must see it fail on a pin moved by one track |
+| `SPARE_CELLS=0` | a build without the spare clusters (for example `make cts FLOW_DIR=build/flow-nospares SPARE_CELLS=0`), to compare the clock tree with |
 | `make clock-paths` | the latest, earliest and latest undelayed sink of a clock at SS, stage by stage (`CHECK_DB`, `CHECK_SPEF`, `CHECK_CLOCK`) |
 | `make model-check` | self-check of the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make thread-trial` | one stage (`THREAD_TRIAL_STAGE`) rerun with another thread count (`THREAD_TRIAL_THREADS`) from the main build's input, its database compared with the main build's as DEF text |
 | `make eco-spacing-trial` | the eco stage twice on a copy of the routed database, with a new wire beside a clock wire under a spacing rule: it must keep the rule with the held clock metal widened and break it without |
-| `make integration-tables RUN=...` | regenerates the pin, port cell, feed point and clock tables of the integration notes from the final database and the own checks' log of a `make signoff` |
+| `make integration-tables RUN=...` | regenerates the pin, port cell, feed point, clock and spare cluster tables of the integration notes from the final database and the own checks' log of a `make signoff` |
 | `make drive-path REPORT_PIN=...` | the buffers from a port to one pin with their slews, loads and wire, on the eco stage's database at `REPORT_CORNER` |
 
 ## Layout of the repository
@@ -231,8 +166,8 @@ GNU make and Python 3.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages |
 | `scripts/` | platform derivation and the project's own checks |
-| `signoff/` | sign-off configurations of release 1.2 and of the ECO, their shared part, locked limits and open items |
-| `eco/stats_clear/` | the statistics-clear ECO: RTL and bench patches, the ECO script, its repair step, its make rules and the clear-to-zero fault |
+| `signoff/` | sign-off configuration, its shared part, locked limits and open items |
+| `views/` | the LEF abstract of release 2.0, the chip's pin contract, which sign-off compares every build with |
 | `tests/faults/` | deliberate faults that the testbench must catch |
 | `doc/` | implementation plan, interface specification, integration notes for the chip, design review |
 | `runs/` | run table, run records and pictures |
