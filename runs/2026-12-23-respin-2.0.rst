@@ -26,12 +26,54 @@ Sign-off on the first full build (signoff-11, on eco-10) passed bench (16
 of 16), coverage, mutants (2 of 2), faults (3 of 3), equivalence, gate-level
 simulation, design and the RTL checks; the uniform, hot-group and one-bank
 rates read 0.9965, 1 and 0.5. Three mutants survive, as in release 1.3
-(``mutants.csv`` of signoff-11): 9, ``~bcast_valid`` stuck at 1 in a bank's
-idle term; 90, bit 0 of the constant in the pipeline's credit compare; and
-109, bit 6 of the init index inverted. Reading the RTL, 9 and 109 change
-nothing at the ports; that was argued, not proved. 90 breaks a rule that
-the plan states, and a bench that sees it would have to reach inside the
-design, which sign-off's design check refuses.
+(``mutants.csv`` of signoff-11, and of a mutants-only run on ``65b2ce7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Finding
+   * - 9
+     - ``agg_bank.sv`` line 106, bank 1: ``~bcast_valid`` stuck at 1 in
+       the idle term
+     - no change at the ports found. In every bank, free credits, the
+       broadcast valid, the queue occupancy and the pending credit return
+       add up to 4, so the barrier's credit check is closed whenever the
+       mutated term would open it.
+   * - 90
+     - ``agg_bank_pipe.sv`` line 200, bank 2: ``free_credits > 1`` becomes
+       ``> 0``
+     - seen at the ports, but only as differences that the interface
+       specification allows: FLUSH_DONE moves by -404 to +336 cycles, and
+       EVICT against FLUSH for a group and the order of beats across banks
+       change. The walk bound leaves out cycles in which a bank waits for
+       emission room, and the mutant's extra cycles are such waits
+       (longest walk without them 1,016 cycles in both).
+   * - 109
+     - ``agg_bank_pipe.sv`` line 121, bank 3: bit 6 of ``init_index``
+       inverted
+     - no change at the ports found. The init walk writes slot n XOR 64 on
+       even steps, so it still writes all 256 slots with zero once and ends
+       in the same cycle, and nothing reads the table before
+       ``init_done``.
+
+These findings come from analyses run outside the repository, so they are
+not repeated by any make target. On a reduced model of ingress, the four
+bank queues and the barrier (bank pipelines as free inputs), k-induction
+(SBY, depth 6) proved the original and mutated barriers equal in every
+cycle. The init walker, extracted with reset as a free input, was proved by
+PDR to give the same ``init_done`` and to write every slot before it. Each
+property failed on a deliberately broken copy. Both are proofs of those
+models, not of the whole design. A comparison of every port value over 12
+random seeds of 200,000 core cycles on sign-off's mutated netlists (with
+records, FLUSH, STATS, STATS_CLEAR, unknown opcodes, throttled egress, and
+1,092 core resets, 625 of them inside an init sweep) found no difference
+for 9 and 109, and one in every seed for 90. For 90, 2,000 walks of bank 2
+compared against the original showed the timings above. A bench that
+catches 90 would need the emission credit state, which only internal
+probes reach, or a walk bound that counts every cycle. The bench was left
+as it is.
 
 2.0's synthesis (synth-7) was compared with the synthesis of release 1.3's
 patched copy, built from a clean archive of ``51e24a5`` with ``make
