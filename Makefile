@@ -47,7 +47,7 @@ gpl_hash := $(call hash,flow/common.tcl flow/gpl.tcl flow/spares.tcl flow/scan.t
 place_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/place.tcl flow/scan_enable.tcl scripts/draw_layout.py constraints/func.sdc,$(gpl_hash) $(SCAN_ENABLE_TREE) $(REPAIR_MAX_FANOUT))
 cts_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/hold.tcl flow/cts.tcl constraints/func.sdc,$(place_hash))
 grt_hash := $(call hash,flow/common.tcl flow/fanout.tcl flow/hold.tcl flow/grt.tcl constraints/func.sdc,$(cts_hash))
-route_hash := $(call hash,flow/common.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
+route_hash := $(call hash,flow/common.tcl flow/net_names.tcl flow/route.tcl constraints/func.sdc,$(grt_hash))
 eco_hash := $(call hash,flow/common.tcl flow/eco.tcl flow/eco_route.tcl constraints/func.sdc,$(route_hash))
 
 .PHONY: FORCE

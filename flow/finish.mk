@@ -2,7 +2,7 @@
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
-finish_hash := $(call hash,flow/common.tcl flow/finish.tcl constraints/func.sdc,$(eco_hash))
+finish_hash := $(call hash,flow/common.tcl flow/net_names.tcl flow/finish.tcl constraints/func.sdc,$(eco_hash))
 gds_hash := $(call hash,scripts/stream_gds.py scripts/check_gds_layers.py,$(finish_hash))
 views_hash := $(call hash,flow/common.tcl flow/views.tcl,$(finish_hash))
 lef_hash := $(call hash,signoff/agg_combiner.power.toml,$(views_hash))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
 read_db $flow_dir/6_eco.odb
 set block [ord::get_db_block]
@@ -35,17 +36,7 @@ set unfilled [expr {$site_area - $taken}]
 puts [format "fill: rows %.1f um2, cells %.1f um2" [expr {$site_area / 1e6}] [expr {$taken / 1e6}]]
 if {$unfilled != 0} { flow_error "[expr {$unfilled / 1e6}] um2 of the rows is left unfilled" }
 
-# a net that shares its name with an instance makes the written netlist
-# illegal Verilog. Buffers inserted by name can leave such pairs.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} { append new_name _ }
-  $net rename $new_name
-  incr renamed
-}
+set renamed [rename_nets_apart_from_instances]
 puts "nets renamed apart from instances: $renamed"
 
 # layers of the clock nets under the trunk rule

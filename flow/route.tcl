@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] net_names.tcl]
 
 read_db $flow_dir/6_grt.odb
 set block [ord::get_db_block]
@@ -25,6 +26,10 @@ if {[file exists $reports/7_route_drc.rpt]} {
   close $stream
 }
 puts "detailed routing: $violations violations"
+
+# the fanout trees name each buffer after its net, and the parasitics
+# read back below would leave such nets without wires
+puts "nets renamed apart from instances: [rename_nets_apart_from_instances]"
 
 # the database is kept even with violations, for the repair stage to start
 # from. It is written ahead of extraction, which drops the router's patches.
