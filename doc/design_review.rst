@@ -270,7 +270,7 @@ runs named here are those of the record "Re-spin: release 2.0".
        of the register trees are split where their far load lies over
        60 um away.
      - Clock-tree check (``make check-clock-tree``) at SS, TT and FF on the
-       extraction of eco-12 (the views' SPEF of each corner) passes: core 342.5 ps and 77.6 ps at SS, 283.5 and 68.7 ps at TT, 254.7 and 66.2 ps at FF; sign-off's clocks check passes in signoff-12. Leaf count and SRAM feeder leaves
+       extraction of eco-12 (the views' SPEF of each corner) passes: core 342.5 ps and 77.6 ps at SS, 283.5 and 68.7 ps at TT, 254.7 and 66.2 ps at FF; sign-off's clocks check passes in signoff-12 and in signoff-14 of the release build, with the same figures. Leaf count and SRAM feeder leaves
        against the build without spares (ns-3, ``SPARE_CELLS=0``) by the
        clock tree stage's log and ``make clock-paths``: 925 leaves from
        the tree in both (cts-16 adds 24 spare clock buffers), the same
@@ -285,7 +285,7 @@ runs named here are those of the record "Re-spin: release 2.0".
        enable on ``scan_en``, data pin tied low.
      - The floorplan rules (``make check``, in CI) and the scan shift
        simulation of all 12 chains pass (19,662 flops, chains of 1,638 and
-       1,639); shift-mode hold at FF in sign-off (+2.0 ps, signoff-12); the spare
+       1,639); shift-mode hold at FF in sign-off (+2.0 ps, signoff-12 and signoff-14); the spare
        check's item 5 requires every spare flop on a chain of its clock.
    * - RS-3
      - Slew fixed on nets picked by name moves the worst slew to another
@@ -297,7 +297,7 @@ runs named here are those of the record "Re-spin: release 2.0".
        (``flow/fanout.tcl``).
      - The rule fixed 563 nets at placement, 0 at the clock tree and 3 to
        5 at global routing, and every global routing stage passed its
-       check. After the eco stage, 0 pins over 288 ps at SS and FF on sign-off's extraction: 287.3 ps at SS and 232.5 ps at FF at worst (signoff-12).
+       check. After the eco stage, 0 pins over 288 ps at SS and FF on sign-off's extraction: 287.3 ps at SS and 232.5 ps at FF at worst (signoff-12 and signoff-14).
    * - RS-4
      - The west band beside the macro row is left uncovered by the grid,
        so the ingress cells there lie 42 um or more from a cluster.

@@ -875,6 +875,11 @@ can break spacing to the wires.
 
 Timing is judged once more on the routed database, with the parasitics
 extracted from its wires and read into the slow and the fast corner. The
+fanout trees name each buffer after its net, and ``read_spef`` attaches no
+parasitics to a net whose name is also an instance's, so the route stage
+renames such nets (with a ``_net`` suffix) before extraction. The finish
+stage renames any that the eco stage adds, since such a pair is also
+illegal in the written netlist. The
 eco stage repairs what routing leaves on those parasitics, negative slack
 at the slow or the fast corner and slew over 288 ps. The slew margin is 10%
 of the Liberty limit of 320 ps, the margin of the repair passes of the

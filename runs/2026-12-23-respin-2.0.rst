@@ -275,6 +275,80 @@ eco-10 (signoff-11) had failed clocks (port skew and clock pin slew at
 spare flip-flops), electrical (11 clock-net pins up to 428 ps) and record
 (the recorded figures were release 1.2's).
 
+Flow extraction against sign-off
+================================
+
+The eco stage of eco-12 read +31.9 ps of setup where sign-off read +8.3 ps.
+Timing the final database of the first release build with its views' SPEF
+read +8.3 ps, and the eco stage's database with its own SPEF read +31.9 ps.
+Crossing the two (each database with the other's SPEF) read +31.9 ps both
+ways, so the difference lay in net names, not in the extraction. The worst
+path differed in one net, the output of ``net6599_fanout1`` in bank 1's
+pipeline: 21.2 fF and 66.1 ps of slew on the eco stage's parasitics, 30.4 fF
+and 98.7 ps on the views'. That net and its buffer share a name, since
+``flow/fanout.tcl`` names each tree buffer after its net. In the eco
+stage's SPEF the net and the instance are written under the same name, and
+``read_spef`` attaches no parasitics to the net, which then carries only
+its pin loads. The finish stage renamed 1,148 such nets for the netlist's
+sake, so the views and sign-off saw the full load. Release 1.2 had no
+fanout trees, and there both read +13.0 ps.
+
+``cd30cba`` renames those nets in the route stage, before extraction. The
+route stage's database of the first release build, renamed and extracted,
+read +8.3 ps of setup and -7.4 ps of hold, against +31.9 and -7.4 ps
+before. In the second release build the route and eco stages read +8.3 ps,
+as sign-off does.
+
+Release build
+=============
+
+The first release build, one ``make signoff SIGNOFF_ARGS=--record
+NUM_THREADS=5 SIGNOFF_JOBS=10`` in a clean clone of ``65b2ce7`` with an
+empty build and home (rb-1, 110 minutes), repeated the main build exactly.
+Every stage reported the figures of place-10, cts-16, grt-14, route-12 and
+eco-12, sign-off (signoff-13) gave SIGNOFF PASS with 29 checks passed (the lock check
+had no lock to compare in the clone, where signoff-12 passed it) and the same ``runs/signoff.csv`` as signoff-12, and every own check passed
+with signoff-12's figures. ``make trial`` passed on its views.
+
+The second release build (rb-2) ran the same way at ``cd30cba``, which
+renames the nets above; the stages up to global routing are the same.
+Its route stage renamed 1,148 nets and read +8.3 ps of setup and -7.4 ps
+of hold, and the eco stage made 114 swaps for hold and one for slew (eco-12:
+115 and one), added or resized the same 11 cells and ended at +8.3 ps and
++2.0 ps. Sign-off (signoff-14) gave SIGNOFF PASS with 29 checks passed, and
+its figures equal signoff-12's except power, 71.7157 mW against 71.7156 mW.
+``runs/signoff.csv`` is the one that it wrote. Every own check passed with
+signoff-12's figures, the spare check among them, and the tables of the
+integration notes, generated from eco-13, equal those of eco-12 but for the
+run's name. The layout picture drawn from eco-13 is the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran on rb-2
+     - Result
+   * - signoff-14
+     - ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=5 SIGNOFF_JOBS=10``
+       from an empty build and home
+     - SIGNOFF PASS, 29 passed (lock, frozen, antenna, levels, record not
+       applicable), 107 minutes from synthesis
+   * - release-2.0
+     - ``signoff run signoff/agg_combiner.toml --release -j 10``
+     - SIGNOFF PASS, 30 passed, record 18 of 18 equal
+   * - drc-s1, drc-s2, drc-s3
+     - ``--only drc --seed`` 1, 2 and 3
+     - pass, 0 violations on each draw of 94 windows
+   * - trial
+     - ``make trial``, then ``make trial-broken``
+     - pass: late arcs within 0.2 to 0.5 ps of the netlist, early arcs
+       1.2 to 1.6 ps before it, setup and hold arcs equal. The broken copy
+       fails on the early arc 18.6 ps late and the missing arcs of
+       ``out_valid``, as it must
+
+``--release`` on rb-1 (release-2.0a) also passed with 30 checks.
+
+
 Against release 1.2
 ===================
 
@@ -283,10 +357,10 @@ Against release 1.2
 
    * - Figure
      - Release 1.2 (eco-8, signoff-7)
-     - 2.0 (eco-12, signoff-12)
+     - 2.0 (eco-13, signoff-14)
    * - core setup WNS at SS
      - +13.0 ps
-     - +8.3 ps (the flow's extraction read +31.9 ps)
+     - +8.3 ps (the eco stage of eco-12 read +31.9 ps)
    * - hold WNS at FF, TT, SS
      - +4.2, +14.5, +25.9 ps
      - +2.0, +10.0, +22.2 ps
@@ -324,17 +398,22 @@ are a spare flip-flop (earliest) and a crossing FIFO register (latest); the
 spares' clocks reach them over up to 73 um of wire. Whether the setup and
 hold losses come from the spares, the fanout trees or the clock tree
 changes was not separated; a build without spares was taken only to the
-clock tree stage.
+clock tree stage. The worst setup path starts at bank 1's ``s2_near``
+register, whose net the placement repair buffered and the fanout rule then
+split into a tree (a register driver with over 40 ps of slack on the
+placement estimate). The tree buffer drives 30.4 fF at 98.7 ps of slew
+after extraction, and its stage and the inverter after it take 108.8 ps.
 
 Open
 ====
 
-- The release build (a clean clone, ``make signoff SIGNOFF_ARGS=--record``,
-  ``--release``, the drc group on seeds 1, 2 and 3) and ``make trial`` on
-  2.0's views have not run.
 - 2.4 ps of skew margin at SS remain.
-- The flow's extraction reads setup 23.6 ps better than sign-off's (+31.9
-  against +8.3 ps); in release 1.2 both read +13.0 ps. Not looked into.
+- Hold at global routing ends under zero (77 endpoints), and the eco stage
+  closes it with threshold-voltage swaps; why the stage's own repair,
+  which reached +10 ps on its estimate, ends below zero after incremental
+  routing was not looked into.
 - Once in this record a clock tree stage of the build without spares
   stopped with a Tcl error in the scan reorder (``can't read "path"``),
   on scripts that were then changed; its cause was not found.
+- The mutant analyses above ran outside the repository and are not
+  repeated by any make target.

@@ -4,7 +4,7 @@ Runs
 
 Each row is one run of the flow on eight threads, and the closing runs
 (synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
-release 1.2 build (synth-6 to signoff-7) on ten. The eco-4s, eco-5 and
+release 1.2 build (synth-6 to signoff-7) and the release 2.0 builds (rb-1, rb-2) on ten. The eco-4s, eco-5 and
 eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7 took ten. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
@@ -1077,6 +1077,36 @@ here is an estimate.
      - 12,732.0 um2
    * - signoff-12
      - ``signoff run --record`` on eco-12: SIGNOFF PASS (30 passed); own checks pass
+     - +8.3 ps
+     - not read
+     - 0
+     - +2.0 ps at FF, +10.0 ps at TT
+     - 0
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - rb-1 (signoff-13, release-2.0a)
+     - release build of ``65b2ce7`` from an empty build and home: every stage repeats place-10 to eco-12; SIGNOFF PASS (29 passed, the lock check not applicable in the clone), the same ``runs/signoff.csv``; ``--release`` PASS (30 passed); ``make trial`` passes
+     - +8.3 ps (sign-off), +31.9 ps (eco)
+     - not read
+     - 0
+     - +2.0 ps at FF
+     - 0 (24.16%)
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - synth-8, place-11, cts-17, grt-15, route-13, eco-13 (rb-2)
+     - release build of ``cd30cba`` from an empty build and home, with 1,148 nets renamed before the route stage's extraction; up to global routing as rb-1
+     - +8.3 ps (route, eco)
+     - +135.0 ps (eco)
+     - 0 (eco)
+     - -7.4 ps (route), +2.0 ps (eco)
+     - 0 (24.16%)
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - signoff-14, release-2.0, drc-s1 to drc-s3
+     - ``make signoff --record`` on rb-2: SIGNOFF PASS (29 passed), own checks pass; ``--release`` PASS (30 passed); drc on seeds 1, 2 and 3 passes; ``make trial`` passes and ``make trial-broken`` fails
      - +8.3 ps
      - not read
      - 0

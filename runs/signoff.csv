@@ -10,7 +10,7 @@ agg_combiner,exceptions,14
 agg_combiner,hold_slack_ns,0.002019
 agg_combiner,max_delays_ns,12.159
 agg_combiner,period_ns,0.909
-agg_combiner,power_mw,71.7156
+agg_combiner,power_mw,71.7157
 agg_combiner,setup_slack_ns,0.00829
 agg_combiner,synth_cells,69052
 agg_combiner,timed_endpoints,81281

@@ -10,7 +10,7 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-12 (release 2.0, main build), drawn from the final
+Routed layout of run eco-13 (release 2.0, release build), drawn from the final
 database by `make picture`. Cells are coloured by unit: ingress blue, bank
 queues violet, bank pipelines green, egress orange, and the egress output
 stage on the egress clock yellow. The eight SRAM macros are outlined in a
@@ -31,35 +31,45 @@ rule before global routing (implementation plan, sections "Spare cells" and
 `6ff1ee7`. `make signoff` builds only release 2.0 and signs it off with
 `signoff/agg_combiner.toml`.
 
-**Release 2.0 is not released yet.** It is signed off in the main build: `make
-signoff`'s stages at `d7b4293` (runs synth-7, place-10, cts-16, grt-14,
-route-12 and eco-12, record "Re-spin: release 2.0") and `signoff run
-signoff/agg_combiner.toml --record` on that build (signoff-12, `b06fc81`)
-gave **SIGNOFF PASS** with 30 checks passed, the LEF contract check
-(`[[rebuilt]]`) among them, and the project's own checks pass: scan shift
-on all 12 chains, reset, clock tree (core 342.5 ps of insertion and 77.6 ps
-of skew at SS), SLVT share, GDS layers, final floorplan and the spare
-check. The stages of that build were not all run in one `make` from an
-empty folder: the clock tree to the eco stage ran in a trial folder with the
-same scripts and inputs (equal stage hashes) and were copied in. The release
-build, one `make signoff SIGNOFF_ARGS=--record` in a clean clone with an
-empty build and home, `signoff run --release`, the drc group with `--seed`
-1, 2 and 3 and `make trial` on its views, has not run.
+**Release 2.0 is commit `cd30cba`, signed off.** One `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of that commit with an empty build
+and home (release build rb-2: runs synth-8, place-11, cts-17, grt-15,
+route-13 and eco-13, then signoff-14) gave **SIGNOFF PASS** with 29 checks
+passed, the LEF contract check (`[[rebuilt]]`) among them, and the
+project's own checks pass: scan shift on all 12 chains, reset, clock tree
+(core 342.5 ps of insertion and 77.6 ps of skew at SS), SLVT share, GDS
+layers, final floorplan and the spare check. The lock check has nothing to
+compare in such a clone; in the project folder it passes. `signoff run
+--release` on the same build (release-2.0) gave SIGNOFF PASS with 30 checks
+passed, the record check equal to `runs/signoff.csv`, and the drc group
+passed on the draws of `--seed` 1, 2 and 3 (drc-s1 to drc-s3, 0 violations
+each). `make trial` passed on its views and `make trial-broken` failed, as
+it must. Later commits change only documents and `runs/`, which no stage
+reads (record "Re-spin: release 2.0", section "Release build").
+
+The first release build (rb-1, at `65b2ce7`) repeated the main build's
+figures exactly and passed sign-off and `--release` too. `cd30cba` then
+renamed 1,148 nets that shared a name with an instance before the route
+stage's extraction. The route and eco stages had read them without
+parasitics, and so read setup 23.6 ps better than sign-off. They now read
++8.3 ps, as sign-off does. The released database differs from rb-1's by
+one threshold-voltage swap.
 
 Open in release 2.0:
 
-- the release build and its checks, as above; `make trial` has not run on
-  2.0's views,
 - margins given up against release 1.2: setup at SS +8.3 ps (release 1.2:
   +13.0 ps) and hold at FF +2.0 ps (+4.2 ps) on sign-off's extraction, core
   insertion at SS 342.5 ps (332.3 ps) and skew 77.6 ps (58.9 ps) by the
   clock check. The earliest core sink at SS is a spare flip-flop and the
   latest a crossing FIFO register; 24 spares are clocked over up to 73 um
-  of wire through a buffer of their own (record "Re-spin: release 2.0"),
-- three mutants survive in unchanged logic (bank idle term, credit compare
-  constant, init index bit); they are listed, not cured, in the record,
-- the flow's own extraction reads setup 23.6 ps better than sign-off's
-  (+31.9 against +8.3 ps); the gap was not looked into,
+  of wire through a buffer of their own. The worst setup path runs
+  through a fanout tree buffer on a bank 1 pipeline register's net. Which
+  change costs how much was not separated (record "Re-spin: release 2.0"),
+- three mutants survive in unchanged logic. Analyses outside the
+  repository found that 9 (bank idle term) and 109 (init index bit) change
+  nothing at the ports, and that 90 (credit compare constant) changes only
+  timing and order that the interface specification leaves free, so no
+  bench from the ports catches it,
 - global routing ends with hold under zero (77 endpoints, -4.6 ps) and the
   eco stage closes it by 115 threshold-voltage swaps.
 
@@ -85,42 +95,42 @@ the commit, an empty `build/` and `make signoff`.
 SRAM paths rest on the macro's typical-only Liberty, so every timing figure
 that includes one is an estimate. Timing is at SS with 5% OCV (10% on the
 SRAMs) and the specification's uncertainty, hold at FF, SS and TT. Every
-figure is from the main build of release 2.0 (runs synth-7 to eco-12 and
-signoff-12) unless the table names another; release 1.2's figure follows
+figure is from the release build of release 2.0 (rb-2: runs synth-8 to
+eco-13 and signoff-14) unless the table names another; release 1.2's figure follows
 in brackets where the re-spin moved it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup WNS (SS), every mode | 0 | +8.3 ps, bank 1 pipeline (release 1.2: +13.0 ps); `shift` +4.58 ns | signoff-12 |
-| hold WNS, every mode and corner | 0 | +2.0 ps at FF, +10.0 ps at TT, +22.2 ps at SS (+4.2, +14.5, +25.9 ps) | signoff-12 |
-| routing | no violation | 0 from the router (route-12, eco-12); routing check passes | signoff-12 |
-| DRC, LVS | no class of error beyond a stock block's | both pass; DRC 0 on the 94 windows of the default draw | signoff-12 |
-| static IR drop | at most 2.5% per rail | 1.94% VDD, 1.67% VSS (2.15%, 1.83%) | signoff-12 |
-| clock pin slew | at most 60 ps | 47.3 ps at TT, a spare flip-flop (45.3 ps); clocks check passes | signoff-12 |
-| slew, capacitance | Liberty limits (320 ps), aim 288 ps | worst slew 287.3 ps at SS, 232.5 ps at FF, 0 pins over 288 ps (298.6, 303.4 ps); capacitance 15.8 fF of 23.0 fF | signoff-12 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 342.5 ps, 77.6 ps at SS; 283.5 ps, 68.7 ps at TT; 254.7 ps, 66.2 ps at FF (332.3 ps, 58.9 ps at SS). Egress 217.0 ps, 42.4 ps at SS; 169.8 ps, 28.7 ps at TT; 148.9 ps, 24.8 ps at FF | own check on the views' SPEF of eco-12 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-12 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-12 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-12 |
-| line and branch coverage | at least 90% | 100%, 100% | signoff-12 |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-12 |
-| review and fix faults | caught | 3 of 3, the clear-to-zero fault among them | signoff-12 |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 74,654 without taps and fill, 867 of them spares (72,295) | eco-12 |
-| cell area, final utilization | recorded | 12,732.0 um2, 55.9% of the core with macros; less the spares and their 24 clock buffers 12,629.9 um2, 55.7% | eco-12 |
-| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-12 |
-| utilization at floorplan | 50% | 50.03% of the frozen core (49.97%) | floorplan of the main build |
-| SLVT share | at most 35% | 18.6% of 74,654 cells (17.2% with fill), none of them spares (18.1%) | own check on eco-12 |
-| spare clusters | about 50 clusters, about 850 cells, every cell within 30 um | 51 clusters of 17 cells, 867 cells, farthest cell 27.65 um | own check on eco-12 |
-| pins, outline | those of release 1.3 | 548 pins, 616 shapes and the outline equal to a floorplan of `051cdd8`; `[[rebuilt]]` against `views/agg_combiner.lef` passes | `make contract-compare`, signoff-12 |
-| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of the main build |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-12 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,638 or 1,639 flops, the 51 spares included; shift simulation passes on every chain | own checks on the final netlist of eco-12 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-12 |
-| global routing overflow | none before detailed routing | 0 (24.16% of the resources used) | grt-14 |
-| placement trial of the views | late arcs within 5 ps of the netlist, early and hold arcs bounded | not run on 2.0's views; release 1.2's views passed | `make trial` |
+| setup WNS (SS), every mode | 0 | +8.3 ps, bank 1 pipeline (release 1.2: +13.0 ps); `shift` +4.58 ns | signoff-14 |
+| hold WNS, every mode and corner | 0 | +2.0 ps at FF, +10.0 ps at TT, +22.2 ps at SS (+4.2, +14.5, +25.9 ps) | signoff-14 |
+| routing | no violation | 0 from the router (route-13, eco-13); routing check passes | signoff-14 |
+| DRC, LVS | no class of error beyond a stock block's | both pass; DRC 0 on the 94 windows of the default draw | signoff-14 |
+| static IR drop | at most 2.5% per rail | 1.94% VDD, 1.67% VSS (2.15%, 1.83%) | signoff-14 |
+| clock pin slew | at most 60 ps | 47.3 ps at TT, a spare flip-flop (45.3 ps); clocks check passes | signoff-14 |
+| slew, capacitance | Liberty limits (320 ps), aim 288 ps | worst slew 287.3 ps at SS, 232.5 ps at FF, 0 pins over 288 ps (298.6, 303.4 ps); capacitance 15.8 fF of 23.0 fF | signoff-14 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 342.5 ps, 77.6 ps at SS; 283.5 ps, 68.7 ps at TT; 254.7 ps, 66.2 ps at FF (332.3 ps, 58.9 ps at SS). Egress 217.0 ps, 42.4 ps at SS; 169.8 ps, 28.7 ps at TT; 148.9 ps, 24.8 ps at FF | own check on the views' SPEF of eco-13 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-14 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-14 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-14 |
+| line and branch coverage | at least 90% | 100%, 100% | signoff-14 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-14 |
+| review and fix faults | caught | 3 of 3, the clear-to-zero fault among them | signoff-14 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 74,654 without taps and fill, 867 of them spares (72,295) | eco-13 |
+| cell area, final utilization | recorded | 12,732.0 um2, 55.9% of the core with macros; less the spares and their 24 clock buffers 12,629.9 um2, 55.7% | eco-13 |
+| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-14 |
+| utilization at floorplan | 50% | 50.03% of the frozen core (49.97%) | floorplan of rb-2 |
+| SLVT share | at most 35% | 18.6% of 74,654 cells (17.2% with fill), none of them spares (18.1%) | own check on eco-13 |
+| spare clusters | about 50 clusters, about 850 cells, every cell within 30 um | 51 clusters of 17 cells, 867 cells, farthest cell 27.65 um | own check on eco-13 |
+| pins, outline | those of release 1.3 | 548 pins, 616 shapes and the outline equal to a floorplan of `051cdd8`; `[[rebuilt]]` against `views/agg_combiner.lef` passes | `make contract-compare` (main build), signoff-14 |
+| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of rb-2 |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-13 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,638 or 1,639 flops, the 51 spares included; shift simulation passes on every chain | own checks on the final netlist of eco-13 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-13 |
+| global routing overflow | none before detailed routing | 0 (24.16% of the resources used) | grt-15 |
+| placement trial of the views | late arcs within 5 ps of the netlist, early and hold arcs bounded | passes on eco-13's views: late arcs within 0.5 ps, early arcs 1.2 to 1.6 ps before the netlist's, setup and hold arcs equal; `make trial-broken` fails | `make trial` on rb-2 |
 
 Power at SS on the sustained workload is 71.7 mW (71.0 mW), of which
-49.4 mW is the SRAMs' stated figure, so it is an estimate (signoff-12).
+49.4 mW is the SRAMs' stated figure, so it is an estimate (signoff-14).
 
 ## Building
 
