@@ -144,7 +144,7 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database (17.7 minutes for `.ci/run` in a clean clone of `d7b4293` with an empty home, beside a sign-off run). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database (20.4 minutes for `.ci/run` in a clean clone of `39bebd4` with an empty home, beside a `--release` run). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
 | `make signoff` | every stage to the GDS and the views of release 2.0, then the whole `signoff run signoff/agg_combiner.toml` with the project's own checks beside it. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
