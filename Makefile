@@ -247,3 +247,6 @@ trial-broken: views
 ci: model-check
 	$(MAKE) --no-print-directory -j2 function gpl
 	$(MAKE) --no-print-directory -j2 check early check-spares CHECK_DB=$(FLOW_DIR)/4_1_gpl.odb
+
+# release 2.1, the error flag on release 2.0's spares
+include eco/error_flag/eco.mk
