@@ -1,6 +1,15 @@
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst	2026-12-24 02:41:44.252790896 +0000
-+++ b/doc/interface.rst	2026-12-24 02:41:50.869074633 +0000
++++ b/doc/interface.rst	2026-12-24 03:05:18.496529262 +0000
+@@ -180,7 +180,7 @@
+      - one STATS with the counters
+    * - 0x03
+      - STATS_CLEAR
+-     - one STATS with the counters, which then restart (releases 1.3 and 2.0)
++     - one STATS with the counters, which then restart (release 1.3 and later)
+    * - any other
+      - unknown
+      - one ERROR
 @@ -237,7 +237,7 @@
       - tag
     * - 31:16
@@ -10,8 +19,14 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
       - opcode in 23:16, zero above
     * - 63:32
       - groups of the closed epoch emitted since the epoch advanced
-@@ -309,6 +309,32 @@
- with a clear. The block of release 1.2 answers it with ERROR, as any unknown
+@@ -305,10 +305,37 @@
+ STATS reads, each counter equals the number of its events.
+ 
+ STATS_CLEAR was added in release 1.3 and is kept in release 2.0, which
+-carries it in its RTL. The blocks of releases 1.3 and 2.0 answer opcode 0x03
+-with a clear. The block of release 1.2 answers it with ERROR, as any unknown
++carries it in its RTL, and in release 2.1. The blocks of release 1.3 and
++later answer opcode 0x03 with a clear. The block of release 1.2 answers it with ERROR, as any unknown
  opcode.
  
 +Error flag
@@ -26,10 +41,11 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +The flag is read at the same edge as the counters, the rising edge of
 +``core_clk`` at which the STATS response is written into the response queue.
 +A STATS_CLEAR response carries the flag as read at that edge, and the flag
-+restarts at 0 after it. A STATS response (0x02) leaves the flag as it is. One
-+response is written per cycle, so an ERROR response and a STATS_CLEAR
-+response never meet on one edge, and an ERROR response written at an earlier
-+edge is always seen.
++restarts at 0 after it. A STATS response (0x02) leaves the flag as it is.
++Responses are written into the response queue one per cycle and in the order
++in which their configuration beats leave ingress. A STATS response therefore
++covers exactly the ERROR responses of the beats that left ingress before it,
++and an ERROR response and a STATS_CLEAR response never meet on one edge.
 +
 +A core reset clears the flag. An egress reset leaves it as it is, so an
 +ERROR response that the egress reset drops still sets it. A STATS_CLEAR
@@ -43,7 +59,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  Grouping and hashing
  ====================
  
-@@ -422,6 +448,12 @@
+@@ -422,6 +449,12 @@
     * - STATS_CLEAR against an egress reset
       - Words dropped in the cycle of the clear count after it. A dropped
         STATS_CLEAR response loses its counts.
