@@ -178,7 +178,8 @@ function: platform
 	  --out build/signoff/function
 
 # the whole sign-off on the final database and gds, with the team's own
-# checks beside it, for release 2.0 and for the ECO of release 2.1. Every part runs, and the target fails if any failed.
+# checks beside it, for release 2.0 and for the ECO of release 2.1. Every
+# part runs, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv,
 # under the configuration's name, and the file is then committed.
 # SIGNOFF_JOBS sets each sign-off run's parallel jobs.

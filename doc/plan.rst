@@ -957,6 +957,153 @@ and each input's hold arc to at least the netlist's requirement.
 The fakeram macros have no layout in the kit. They stay empty cells in the
 GDS, and the chip's own SRAM layout replaces them.
 
+Metal-only ECO (release 2.1)
+============================
+
+Release 2.1 adds the error flag of the interface specification (section
+"Error flag") to release 2.0's final database, with the spares of one
+cluster and new wires on M1 to M4. No cell of release 2.0 is added,
+removed, moved or resized, fill included, and M5 to M7 and V4 to V6 keep
+release 2.0's shapes except where stated below. The frozen RTL, reference
+model, testbench and stage scripts stay as they are. The change lives in
+``eco/error_flag`` as a design patch (RTL and specification), a bench patch
+(model, testbench and test cases), three fault patches and the ECO's
+scripts, and make applies the patches to a copy under ``build``.
+
+Netlist change
+--------------
+
+The flag is one register beside the response request registers, with a
+synchronous core reset. Its next value is not reset, and not STATS_CLEAR
+written, and (flag, or ERROR written). Bit 16 of the response word is (kind
+is ERROR and opcode bit 0) or (kind is STATS and flag). The bit is already
+stored in each of the four response queue entries, because an ERROR
+response carries its opcode there, so no storage is added.
+
+In release 2.0's netlist the four entries' bit 16 is one net driven by a
+NOR2 (``u_egress/_1893_``) of the inverted opcode bit 0 and a net that is low
+for kind ERROR. That net carries an M6 run to the entries, and no other net
+reaches their D pins, so the change keeps it and its driver. The NOR2 takes
+the inverted new bit on both inputs and serves as its inverter. Its opcode
+input carries one M5 segment and two V4 vias, which go when the net is laid
+again without that pin, so M5 and V4 change by that deletion. No mapping
+avoids it, because with the opcode input in place the NOR2's output is low
+for every STATS 0x02. Taking the bit-16 net instead would have removed its
+M5 and M6 run and its V4 and V5 vias.
+
+The decodes are found by their truth tables over the five request
+registers (valid, kind bits 2 to 0, opcode bit 0), since the flip-flops have
+only inverted outputs and synthesis chose the polarities. The ECO script
+evaluates every net whose drivers read only those registers, from the
+cells' Liberty functions, and takes each decode from the copy whose wire
+lies on M1 to M4 alone and whose wire to lay again is shortest (its nearest
+pin's distance to the cluster and its pins' half perimeter). On release 2.0
+that gives the nets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Function
+     - Net in release 2.0
+     - Read by
+   * - valid, inverted
+     - ``u_egress/u_resp_queue/_1598_``
+     - NOR2 (set)
+   * - kind is not ERROR
+     - ``u_egress/_0509_``
+     - NOR2 (set), INV (kind ERROR)
+   * - opcode bit 0
+     - ``u_egress/_1584_``
+     - AOI22 (bit)
+   * - kind is STATS
+     - ``u_egress/_0468_``
+     - AOI22 (bit)
+   * - STATS_CLEAR written
+     - ``u_egress/stats_clear``
+     - NOR2 (keep)
+   * - core reset, a buffered copy of ``core_rst``
+     - ``g_bank[2].u_bank/u_pipe/net5773_fanout1_net``
+     - NOR2 (keep)
+   * - flag, the spare flip-flop's inverted output and scan hop
+     - ``scan_q_10834``
+     - OAI21 (next), AOI22 (bit)
+
+The cluster is the ``core_clk`` cluster nearest the centre of these decodes
+and of the bit-16 gate, cluster 5_0, 6.2 um from it (the next is 27.5 um
+away). Its flip-flop is on ``clknet_leaf_35_core_clk_regs``, the leaf of
+``request_kind[1]``. The egress-clock clusters are never taken, because an
+``egress_clk`` flip-flop would make a new crossing. The flop stores the
+inverted flag (SDFHx1 has only QN), so its QN is the flag and its reset
+value is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Spare
+     - New net
+     - Function
+   * - ``spare_5_0_NOR2x1_0``
+     - ``error_flag_set``
+     - valid and kind is ERROR
+   * - ``spare_5_0_NOR2x1_1``
+     - ``error_flag_keep``
+     - not reset and not STATS_CLEAR written
+   * - ``spare_5_0_OAI21x1_0``
+     - ``error_flag_next_n``
+     - not ((flag or set) and keep), to D
+   * - ``spare_5_0_SDFHx1_0``
+     - (``scan_q_10834``)
+     - the flag on QN. Clock leaf, scan enable and chain are kept.
+   * - ``spare_5_0_INVx2_0``
+     - ``error_flag_kind_error``
+     - kind is ERROR
+   * - ``spare_5_0_AOI22x1_0``
+     - ``error_flag_bit_n``
+     - not bit 16, to both inputs of ``u_egress/_1893_``
+
+The estimate written before the script was six spares and about 12 nets.
+The script opens 14: five new nets (in ``u_egress``) and nine of release
+2.0, the seven tapped nets above, the cluster's tie net, which loses 13
+inputs, and the NOR2's opcode input. The script evaluates the rewired
+netlist over all assignments of the five registers, the flag and the reset
+and stops unless bit 16 and the flop's D are as written above.
+
+Layout change
+-------------
+
+The script reads release 2.0's final database and the eco stage's
+parasitics. It clears dont_touch on the used spares and on the cluster's
+tie net, rewires the pins, and sets dont_touch on the tie net again, so that
+the 11 spares left in the cluster keep the rules of release 2.0. The open
+nets are those of the rewired pins alone, before and after, never every net
+of a changed cell. The script stops if an open net reaches a clock pin or a
+scan-enable pin, so that the spare flop's clock leaf and enable metal stay
+closed. It also stops before routing if an open net carries metal on M5 to
+M7 or V4 to V6, the NOR2's opcode input excepted as stated above, and
+``make error-flag-tap-trial`` shows that stop firing on a tap of the bit-16
+net. New nets take names that no instance has.
+
+The open nets lose their wires, and every other routed net is held as
+special wiring while the router lays the open ones on M2 to M4 (signal
+layers M2 to M4 for both routers, with pin access on M1). The script fails
+if any other net's wire changed or a new wire reaches M5. The routing
+layers are kept in the database, and the router's check stopped on a held
+clock net above the new top layer (DRT-0415), so release 2.0's layer range
+is restored before the database is written. The router's check then runs on
+the written database in a session of its own, as in release 1.3, and a
+violation between a new and a held wire names the held net, which the next
+attempt opens, four attempts at most.
+
+Hold on the new paths read 31.3 ps at FF before routing, with the release's
+parasitics and no wire on the new nets, so the cluster's HB4xp67 is not
+used. A threshold-voltage swap would change the implant layers, so the ECO
+has none. The timing session extracts the routed database with sign-off's
+seven-layer rules and fails on negative setup or hold at SS or FF, a slew
+miss, or a pin of an open net over 288 ps. Finish, GDS and the views then
+run on the ECO's database with release 2.0's stage scripts.
+
 Releases
 ========
 

@@ -272,12 +272,24 @@ set flop [spare SDFHx1 0]
 set cluster_point [pin_point [$flop findITerm D]]
 puts "error flag: cluster $cluster, flip-flop [$flop getName] on [[[$flop findITerm CLK] getNet] getName]"
 
-# each decode from the copy whose wire lies on M1 to M4 alone, since a net
-# that the change taps is rerouted whole. Of those, the copy with the least
-# wire to lay again wins: its nearest pin's distance to the cluster and its
-# pins' half perimeter.
+# each decode from a copy whose wire lies on M1 to M4 alone, since a net
+# that the change taps is rerouted whole. The new load and wire slow every
+# path through the copy, so only copies with setup slack of at least
+# tap_slack at their driver are taken, the one with the most slack if
+# none has it. Of those, the copy with the least wire to lay again wins:
+# its nearest pin's distance to the cluster and its pins' half perimeter.
+set tap_slack 100
+
+proc driver_slack {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slack [get_property $pin slack_max]
+  return [expr {$slack eq "INF" ? 1e6 : $slack}]
+}
+
 proc nearest_net {names point} {
   set best ""
+  set fallback ""
   foreach name $names {
     set net [[ord::get_db_block] findNet $name]
     if {[llength [upper_layers $net]]} continue
@@ -293,19 +305,25 @@ proc nearest_net {names point} {
     }
     set cost [expr {$gap + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set slack [driver_slack $net]
+    if {$fallback eq "" || $slack > $fallback_slack} {
+      set fallback $net
+      set fallback_slack $slack
+    }
+    if {$slack < $::tap_slack} continue
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
-  return $best
+  return [expr {$best ne "" ? $best : $fallback}]
 }
 set taps [dict create]
 foreach function {valid_n error_n opcode0 stats clear} {
   set net [nearest_net [dict get $candidates $function] $cluster_point]
   if {$net eq ""} { flow_error "every net that computes $function has metal on M5 to M7 or V4 to V6" }
   dict set taps $function $net
-  puts "error flag: $function from [$net getName]"
+  puts [format "error flag: %s from %s, setup slack %.1f ps at its driver" $function [$net getName] [driver_slack $net]]
 }
 
 # the core reset, from a buffered copy of core_rst. fifo_write_rst and the
@@ -330,7 +348,8 @@ foreach net [$block getNets] {
 set reset_net [nearest_net $reset_copies $cluster_point]
 if {$reset_net eq ""} { flow_error "no copy of core_rst lies on M1 to M4 alone" }
 dict set taps reset $reset_net
-puts "error flag: reset from [$reset_net getName], one of [llength $reset_copies] copies of core_rst"
+puts [format "error flag: reset from %s, one of %d copies of core_rst, setup slack %.1f ps at its driver" \
+  [$reset_net getName] [llength $reset_copies] [driver_slack $reset_net]]
 
 # the spare flip-flop's output, which keeps its scan hop
 set flag_net [[$flop findITerm QN] getNet]
