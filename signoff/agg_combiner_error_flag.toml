@@ -13,7 +13,8 @@ gds = "build/eco/error_flag/flow/final.gds"
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
-reason = "a metal-only ECO: every cell of release 2.0 stays in its place, fill included, and the masks of M5 to M7 and V4 to V6, which carry the power straps and the clock trunks, are reused"
+except = ["u_egress._0110_"]
+reason = "a metal-only ECO: every cell of release 2.0 stays in its place, fill included, and the masks of M5 to M7 and V4 to V6, which carry the power straps and the clock trunks, are reused. The one exception is the opcode input of the gate on response word bit 16 (u_egress._0110_), whose V4 via and M5 landing go when the gate takes the new bit: the gate's output net carries M6 to the four queue entries and no other net reaches them, so the gate must be rewired, and with its opcode input kept it cannot give the flag to a STATS 0x02"
 
 # no cell of release 2.0 added, removed, moved or resized, and at most
 # twice the plan's estimate of rerouted nets

@@ -462,6 +462,7 @@ foreach {inst pin net} $connections {
 }
 $tie_net setDoNotTouch 1
 if {[$tie_net getFirstOutput] eq "NULL"} { flow_error "[$tie_net getName] lost its driver" }
+puts "error flag: dont_touch lifted on [llength $used] spares and on [$tie_net getName], which keeps it and [llength [$tie_net getITerms]] pins"
 
 # the change, evaluated with the flag and the reset as variables
 dict set leaves [$flag_net getName] $variable_word(flag)
