@@ -816,6 +816,14 @@ chain and clocked from a leaf of its area's clock, and every standard cell
 within 30 um of a cluster. CI runs it on the global placement, where the
 distance rule is not judged, and ``make signoff`` on the final database.
 
+A metal-only ECO lists the spare pins that it rewired, one line per pin
+with the instance, the pin and the net, and ``CHECK_SPARES_USED`` gives that
+list to the check. Each listed pin must be on its net, and a used gate must
+have every signal pin listed. A used flip-flop lists D and QN, because its
+clock, scan enable and scan input keep the rules of an unused one. Every
+spare that the list does not name is held to the rules above, and the tie
+net of a used cluster stays dont_touch for its unused gates.
+
 Thread count
 ============
 

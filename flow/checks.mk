@@ -43,10 +43,12 @@ drive-path:
 	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_PIN='$(REPORT_PIN)' REPORT_CORNER=$(REPORT_CORNER) \
 	  $(RUN_OPENROAD) scripts/report_drive_path.tcl
 
-# spare clusters on the newest database
-.PHONY: check-spares check-spares-broken
+# spare clusters on the newest database. On an ECO's database,
+# CHECK_SPARES_USED names the list of the spare pins that the ECO rewired.
+CHECK_SPARES_USED ?=
+.PHONY: check-spares check-spares-broken check-spares-used-broken
 check-spares:
-	CHECK_DB=$(newest_db) $(RUN_OPENROAD) scripts/check_spares.tcl
+	CHECK_DB=$(newest_db) CHECK_SPARES_USED="$(CHECK_SPARES_USED)" $(RUN_OPENROAD) scripts/check_spares.tcl
 
 # the spare check on two faulty copies of the same database, one without a
 # cluster and one with a spare output on a design net. It must fail each on
@@ -70,6 +72,38 @@ check-spares-broken:
 	    echo "check-spares fails on the $$kind copy, as it must"; \
 	  else \
 	    echo "check-spares did not fail item $${entry#*:} on the $$kind copy (exit $$status, see $$log)"; \
+	    missed="$$missed $$kind"; \
+	  fi; \
+	done; \
+	test -z "$$missed"
+
+# the spare check with the list of used spares, on two faulty copies of an
+# ECO's database. Each connects a gate of the used cluster that the list
+# does not name, by its output or by an input taken off the tie net. The
+# check must fail on the item that the fault breaks and name that gate.
+SPARES_USED_BROKEN_DIR := build/check-spares-used-broken
+check-spares-used-broken:
+	test -n "$(CHECK_SPARES_USED)" || { echo "check-spares-used-broken needs CHECK_SPARES_USED and an ECO's CHECK_DB"; exit 1; }
+	rm -rf $(SPARES_USED_BROKEN_DIR)
+	mkdir -p $(SPARES_USED_BROKEN_DIR)
+	for kind in unlisted-output unlisted-input; do \
+	  CHECK_DB=$(newest_db) CHECK_SPARES_USED="$(CHECK_SPARES_USED)" BREAK_KIND=$$kind BREAK_DB=$(SPARES_USED_BROKEN_DIR)/$$kind.odb \
+	    $(RUN_OPENROAD) scripts/break_spares.tcl > $(SPARES_USED_BROKEN_DIR)/break_$$kind.log 2>&1; \
+	  grep '^break:' $(SPARES_USED_BROKEN_DIR)/break_$$kind.log; \
+	done
+	missed=""; \
+	for entry in unlisted-output:4 unlisted-input:3; do \
+	  kind=$${entry%:*}; \
+	  log=$(SPARES_USED_BROKEN_DIR)/check_$$kind.log; \
+	  spare=$$(sed -n 's|^break: \(spare_[^/]*\)/.*|\1|p' $(SPARES_USED_BROKEN_DIR)/break_$$kind.log); \
+	  CHECK_DB=$(SPARES_USED_BROKEN_DIR)/$$kind.odb CHECK_SPARES_USED="$(CHECK_SPARES_USED)" \
+	    $(RUN_OPENROAD) scripts/check_spares.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  grep '^CHECK-FAIL' $$log || true; \
+	  if [ $$status -ne 0 ] && [ -n "$$spare" ] && grep -q "^CHECK-FAIL: $$spare/" $$log \
+	      && grep -q "^CHECK-FAIL: item $${entry#*:}:" $$log && grep -q '^check_spares: [0-9]* failures' $$log; then \
+	    echo "check-spares fails on the $$kind copy at $$spare, as it must"; \
+	  else \
+	    echo "check-spares did not fail item $${entry#*:} at '$$spare' on the $$kind copy (exit $$status, see $$log)"; \
 	    missed="$$missed $$kind"; \
 	  fi; \
 	done; \

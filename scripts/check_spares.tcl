@@ -6,6 +6,21 @@ if {![file isfile $database]} {
   puts "CHECK-FAIL: no database '$database'"
   exit 1
 }
+
+# spares that a metal-only ECO used, one line per pin (instance, pin, net)
+set used_file [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+set used_lines {}
+if {$used_file ne ""} {
+  if {![file isfile $used_file] || [catch {
+    set channel [open $used_file]
+    set used_lines [split [read $channel] \n]
+    close $channel
+  } reason]} {
+    puts "CHECK-FAIL: no readable list of used spares '$used_file'[expr {[file isfile $used_file] ? ": $reason" : ""}]"
+    exit 1
+  }
+}
+
 set started [clock milliseconds]
 read_db $database
 set block [ord::get_db_block]
@@ -72,6 +87,7 @@ foreach {cell count} $spare_recipe { dict set expected_cells $cell $count }
 set per_cluster [tcl::mathop::+ {*}[dict values $spare_recipe]]
 set clusters {}
 set label_of {}
+set cell_of {}
 set odd_names {}
 set spare_count 0
 foreach inst [$block getInsts] {
@@ -87,7 +103,62 @@ foreach inst [$block getInsts] {
   }
   dict lappend clusters $label [list $cell $index $inst]
   dict set label_of $inst $label
+  dict set cell_of $inst $cell
 }
+
+# 7. used spares, part one: the list. A TIELOx1 cannot be used, because
+# its tie net still holds the cluster's unused gates.
+set item 7
+set used {}
+set used_pins 0
+set line_number 0
+foreach line $used_lines {
+  incr line_number
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set where "line $line_number of $used_file"
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)$} $line -> name pin net_name]} {
+    fail "$where is not '<instance> <pin> <net>': $line"
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $label_of $inst]} {
+    fail "$where names $name, which is not a cell of a spare cluster"
+    continue
+  }
+  set cell [dict get $cell_of $inst]
+  if {[string match TIELO* $cell]} {
+    fail "$where names $name, which drives spare_[dict get $label_of $inst]_tie_low and cannot be used"
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fail "$where names the pin $pin, which $name ([[$inst getMaster] getName]) lacks"
+    continue
+  }
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    fail "$where names the supply pin $name/$pin"
+    continue
+  }
+  if {[string match SDFH* $cell] && $pin in {CLK SE SI}} {
+    fail "$where names $name/$pin, which keeps the rules of an unused flop (item 5) and is not listed"
+    continue
+  }
+  # odb keeps bus brackets escaped, so the plain form is tried as well
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { set net [$block findNet [regsub -all {([][])} $net_name {\\\1}]] }
+  if {$net eq "NULL"} {
+    fail "$where names the net $net_name, which does not exist"
+    continue
+  }
+  if {[dict exists $used $inst $pin]} {
+    fail "$where lists $name/$pin a second time"
+    continue
+  }
+  dict set used $inst $pin $net
+  incr used_pins
+}
+set used_note [expr {[dict size $used] ? ", the [dict size $used] used spares under item 7" : ""}]
 
 # 1. clusters and cells by type
 set item 1
@@ -220,7 +291,7 @@ dict for {label members} $clusters {
   }
   foreach member $members {
     lassign $member cell index inst
-    if {[string match TIE* $cell] || [string match SDFH* $cell]} continue
+    if {[string match TIE* $cell] || [string match SDFH* $cell] || [dict exists $used $inst]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       incr tied_pins
@@ -231,7 +302,7 @@ dict for {label members} $clusters {
     }
   }
 }
-summary "3 ties: $tied_pins gate inputs on their own cluster's tie net, each tie net driven by its TIELOx1"
+summary "3 ties: $tied_pins gate inputs on their own cluster's tie net, each tie net driven by its TIELOx1$used_note"
 
 # 4. gate outputs open, the tie nets load only their own cluster, dont_touch
 set item 4
@@ -239,7 +310,7 @@ set open_outputs 0
 dict for {label members} $clusters {
   foreach member $members {
     lassign $member cell index inst
-    if {[string match SDFH* $cell]} continue
+    if {[string match SDFH* $cell] || [dict exists $used $inst]} continue
     if {![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
@@ -274,7 +345,7 @@ dict for {label members} $clusters {
     }
   }
 }
-summary "4 outputs: $open_outputs gate outputs open, each tie net loads only its cluster, gates and tie nets dont_touch"
+summary "4 outputs: $open_outputs gate outputs open, each tie net loads only its cluster, gates and tie nets dont_touch$used_note"
 
 # scan chains, traced from each scan_out back through SI, the lockup latch
 # and the port buffers to scan_in
@@ -418,6 +489,7 @@ proc enable_source {iterm} {
 # 5. spare flops: tie, enable, chain, clock
 set egress_count 0
 set on_port_net 0
+set used_flops 0
 set leaf_distance {}
 set clock_of {}
 set margins {}
@@ -426,7 +498,9 @@ dict for {label members} $clusters {
   set flop [dict get $flops $label]
   set name [$flop getName]
   set d_net [[$flop findITerm D] getNet]
-  if {$d_net eq "NULL" || [$d_net getName] ne "spare_${label}_tie_low"} {
+  if {[dict exists $used $flop]} {
+    incr used_flops
+  } elseif {$d_net eq "NULL" || [$d_net getName] ne "spare_${label}_tie_low"} {
     fail "$name/D is on [expr {$d_net eq "NULL" ? "no net" : [$d_net getName]}], not spare_${label}_tie_low"
   }
   set se_net [[$flop findITerm SE] getNet]
@@ -510,7 +584,29 @@ if {$tree} {
   set farthest_leaf [expr {[dict size $leaf_distance] ? [show [tcl::mathfunc::max {*}[dict values $leaf_distance]]] : "-"}]
   set place "each on an ungated clkbuf leaf that also clocks design flip-flops or on a buffer of its own beside one, at most $farthest_leaf um from its buffer"
 }
-summary "5 flops: [dict size $flops] on their tie nets, on scan_en ($on_port_net on the port net itself), on scan chains of their own clock, $egress_count on egress_clk as the strip asks, $place"
+set used_flop_note [expr {$used_flops ? ", $used_flops used with D and QN under item 7" : ""}]
+summary "5 flops: [expr {[dict size $flops] - $used_flops}] on their tie nets, on scan_en ($on_port_net on the port net itself), on scan chains of their own clock, $egress_count on egress_clk as the strip asks, $place$used_flop_note"
+
+# 7. used spares, part two: each exactly on its listed nets. A used gate
+# lists every signal pin, a used flop D and QN.
+set item 7
+dict for {inst pins} $used {
+  set name [$inst getName]
+  set flop [string match SDFH* [dict get $cell_of $inst]]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || ($flop && $pin in {CLK SE SI})} continue
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {![dict exists $pins $pin]} {
+      fail "$name/$pin is on $net_name, but $used_file does not list it"
+    } elseif {$net ne [dict get $pins $pin]} {
+      fail "$name/$pin is on $net_name, not on [[dict get $pins $pin] getName] as listed"
+    }
+  }
+}
+set used_labels [lsort -unique [lmap inst [dict keys $used] { dict get $label_of $inst }]]
+summary "7 used: [dict size $used] spares[expr {[llength $used_labels] ? " of cluster [join $used_labels {, }]" : ""}] on exactly the $used_pins connections that $used_file lists"
 
 set item 1
 if {$egress_count != $spare_egress_clusters} {
@@ -623,7 +719,7 @@ if {$strip ne ""} {
 }
 
 # summary by item
-foreach item {1 2 3 4 5 6} {
+foreach item [expr {$used_file ne "" ? {1 2 3 4 5 6 7} : {1 2 3 4 5 6}}] {
   if {$item == 6 && !$legal} {
     puts "CHECK-SKIP: $skip_reason"
   } elseif {$item in {2 3 4 5} && ![dict size $clusters]} {
@@ -642,4 +738,5 @@ if {[llength $failures]} {
   puts "check_spares: [llength $failures] failures in $database ($stage, $seconds s)"
   exit 1
 }
-puts "check_spares: $database passes at stage $stage[expr {$legal ? "" : ", coverage not judged"}] ($seconds s)"
+set with_list [expr {$used_file ne "" ? " with the used spares of $used_file" : ""}]
+puts "check_spares: $database passes at stage $stage[expr {$legal ? "" : ", coverage not judged"}]$with_list ($seconds s)"

@@ -155,7 +155,7 @@ GNU make and Python 3.
 | `make check` | floorplan and scan rules (frozen outline, utilization, macros, pins, supplies, constraints, chains) on the global placement |
 | `make early` | `signoff run --early` on the global placement |
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-gds-layers`, `check-clock-tree` | the project's own checks beside sign-off |
-| `make check-spares` | the spare clusters on the newest database (`CHECK_DB`): counts by type against `flow/spares.tcl`, boxes, ties, open outputs, each spare flip-flop on a chain and on an ungated leaf of its clock, and every standard cell within 30 um of a cluster (not judged before legalization). `make check-spares-broken` must see it fail on a copy without a cluster and on one with a spare output connected |
+| `make check-spares` | the spare clusters on the newest database (`CHECK_DB`): counts by type against `flow/spares.tcl`, boxes, ties, open outputs, each spare flip-flop on a chain and on an ungated leaf of its clock, and every standard cell within 30 um of a cluster (not judged before legalization). `make check-spares-broken` must see it fail on a copy without a cluster and on one with a spare output connected. On an ECO's database, `CHECK_SPARES_USED` names the list of the spare pins that the ECO rewired (`<instance> <pin> <net>` on each line), each used spare must sit on exactly those nets, and `make check-spares-used-broken` must see the check fail on copies with an unlisted gate of the used cluster connected |
 | `make contract-compare` | the build's LEF abstract against one written from a floorplan of release 1.2's commit (`make contract-floorplan`), pin by pin and the outline; `make contract-compare-broken` must see it fail on a pin moved by one track |
 | `SPARE_CELLS=0` | a build without the spare clusters (for example `make cts FLOW_DIR=build/flow-nospares SPARE_CELLS=0`), to compare the clock tree with |
 | `make clock-paths` | the latest, earliest and latest undelayed sink of a clock at SS, stage by stage (`CHECK_DB`, `CHECK_SPEF`, `CHECK_CLOCK`) |
