@@ -320,3 +320,77 @@ is in the main configuration; and 2.0's synthesis equals the netlist of
 release 1.3's patched copy once the source-path attributes, which name the
 copy's folder, are taken out (440,651 lines, compared after the build of
 both at ``51e24a5`` and at the re-spin's commit).
+
+Metal-only ECO on the spares
+============================
+
+The plan of the error-flag ECO (release 2.1) was reviewed in the same way,
+by a reviewer who had no part in it and read the requirements, the
+implementation plan with its ECO section, release 2.0's RTL, interface
+specification, spare and eco scripts and run records. Nothing was run for
+the review, and no functional fault was found in the flag's edges at
+STATS_CLEAR, at either reset alone or in the first cycle after each reset.
+The plan was fixed as below. The runs named here are those of the record
+"Error-flag ECO: release 2.1".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EF-1
+     - The spare protection sets dont_touch on every tie net as well as
+       the gates, so the first disconnect of a spare input from its tie
+       net stops with OpenDB's dont_touch error.
+     - medium
+     - The script lifts dont_touch on the used spares and on the
+       cluster's tie net for the disconnects, and sets it again on the
+       tie net, so the spares left over keep the rules of release 2.0.
+     - The ECO stage's log (``dont_touch lifted on 6 spares and on
+       spare_5_0_tie_low``). The spare check on the ECO's database with
+       the script's list (item 7, 19 connections) passes, and items 3 and
+       4 hold the 11 unused spares of the cluster to their tie net with
+       dont_touch. ``make check-spares-used-broken`` sees it fail on two
+       copies with an unlisted gate of the cluster connected.
+   * - EF-2
+     - Opening a net destroys its whole wire, so a tapped net with a V4
+       via or an M5 run, rerouted on M2 to M4, loses those shapes, and a
+       neighbour opened for a spacing pair does the same.
+     - serious
+     - A net is tapped only where its wire lies on M1 to M4 alone, and
+       the script stops before routing if an open net, or a held net that
+       a violation names, has a shape on M5 to M7 or V4 to V6. One net
+       could not meet the rule. The four queue entries' bit 16 is one net
+       with an M6 run, so its driver is rewired instead, and the driver's
+       opcode input loses one V4 via and its M5 landing. ``[frozen]``
+       excepts that net by name, with the reason.
+     - ``[frozen]`` with layers M5 to M7 and V4 to V6 passes in the ECO's
+       sign-off, with one change allowed on M5 and on V4, both on
+       ``u_egress._0110_``. ``make error-flag-tap-trial`` sees the stop
+       fire on a tap of the bit-16 net (M5 and M6).
+   * - EF-3
+     - The earlier eco stages open every net of a changed cell, so the
+       spare flip-flop's clock leaf is rerouted on M2 to M4, loses its
+       clock metal on M5 to M7 and moves every register on it.
+     - medium
+     - The open list is built from the rewired pins only, and the script
+       stops if an open net reaches a clock or scan-enable pin.
+     - ``[frozen]`` clock_tree and layers pass in the ECO's sign-off. The
+       clock-tree check on the ECO's extraction at SS, TT and FF passes.
+
+Lesser findings, taken into the plan: the clock-tree check runs again on the
+ECO's extraction; no threshold-voltage swap is made, since it changes the
+implant layers (the ECO has none); the HB4xp67 would go ahead of the gate
+that drives the word bit, and was not needed, since hold through the open
+nets reads 25.6 ps at FF; the reset is a buffered copy of ``core_rst``, found
+by tracing the copies from the reset synchronizer's outputs; new nets take
+names that no instance has, and the script stops otherwise; the
+specification states that a dropped STATS_CLEAR response takes the flag with
+it; and the script confirms the decodes' polarities on release 2.0's netlist
+by their truth tables before it picks the cluster. The mapping took one of
+the cluster's two INVx2, because the bit-16 gate serves as the output's
+inverter.

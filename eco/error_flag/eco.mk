@@ -158,11 +158,11 @@ error-flag-run:
 	  2>&1 | tee build/checks/signoff_error_flag.log
 
 error-flag-checks:
-	$(MAKE) --no-print-directory -k own-checks FLOW_DIR=$(EF_FLOW) CHECK_DB=$(EF_FLOW)/final.odb \
+	$(MAKE) --no-print-directory -k FLOW_DIR=$(EF_FLOW) CHECK_DB=$(EF_FLOW)/final.odb \
 	  CHECK_NETLIST=$(EF_FLOW)/final.v CHECK_SCAN_NETLIST=$(EF_FLOW)/final.v CHECK_GDS=$(EF_FLOW)/final.gds \
 	  CHECK_SPARES_USED=$(EF_FLOW)/error_flag_spares.txt \
 	  CHECK_SPEF="SS $(EF_VIEWS)/agg_combiner_SS.spef TT $(EF_VIEWS)/agg_combiner_TT.spef FF $(EF_VIEWS)/agg_combiner_FF.spef" \
-	  2>&1 | tee build/checks/own_error_flag.log
+	  own-checks check-spares-used-broken 2>&1 | tee build/checks/own_error_flag.log
 
 # the views of release 2.1 as the chip takes them
 .PHONY: error-flag-trial
