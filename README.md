@@ -164,6 +164,7 @@ GNU make and Python 3.
 | `make thread-trial` | one stage (`THREAD_TRIAL_STAGE`) rerun with another thread count (`THREAD_TRIAL_THREADS`) from the main build's input, its database compared with the main build's as DEF text |
 | `make eco-spacing-trial` | the eco stage twice on a copy of the routed database, with a new wire beside a clock wire under a spacing rule: it must keep the rule with the held clock metal widened and break it without |
 | `make integration-tables RUN=...` | regenerates the pin, port cell, feed point, clock and spare cluster tables of the integration notes from the final database and the own checks' log of a `make signoff` |
+| `make mask-table GDS_BEFORE=... GDS_AFTER=...` | rewrites the mask table of the integration notes: every layer of two GDS streams with its shape count in each, the area in only one of them after a flat XOR and whether it changes. It fails on a missing or unreadable stream (about 4.5 minutes for two streams of release 2.0 on three threads) |
 | `make drive-path REPORT_PIN=...` | the buffers from a port to one pin with their slews, loads and wire, on the eco stage's database at `REPORT_CORNER` |
 
 ## Layout of the repository
