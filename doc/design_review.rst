@@ -350,11 +350,10 @@ The plan was fixed as below. The runs named here are those of the record
      - The script lifts dont_touch on the used spares and on the
        cluster's tie net for the disconnects, and sets it again on the
        tie net, so the spares left over keep the rules of release 2.0.
-     - The ECO stage's log (``dont_touch lifted on 6 spares and on
+     - The ECO stage's log (``dont_touch lifted on 8 spares and on
        spare_5_0_tie_low``). The spare check on the ECO's database with
-       the script's list (item 7, 19 connections) passes, and items 3 and
-       4 hold the 11 unused spares of the cluster to their tie net with
-       dont_touch. ``make check-spares-used-broken`` sees it fail on two
+       the script's list (item 7) passes, and items 3 and 4 hold the nine
+       unused spares of the cluster to their tie net with dont_touch. ``make check-spares-used-broken`` sees it fail on two
        copies with an unlisted gate of the cluster connected.
    * - EF-2
      - Opening a net destroys its whole wire, so a tapped net with a V4
@@ -391,6 +390,5 @@ by tracing the copies from the reset synchronizer's outputs; new nets take
 names that no instance has, and the script stops otherwise; the
 specification states that a dropped STATS_CLEAR response takes the flag with
 it; and the script confirms the decodes' polarities on release 2.0's netlist
-by their truth tables before it picks the cluster. The mapping took one of
-the cluster's two INVx2, because the bit-16 gate serves as the output's
-inverter.
+by their truth tables before it picks the cluster. The mapping takes both
+INVx2 of the cluster.

@@ -1041,13 +1041,15 @@ The cluster is the ``core_clk`` cluster nearest the centre of these decodes
 and of the bit-16 gate, cluster 5_0, 6.2 um from it (the next is 27.5 um
 away). Its flip-flop is on ``clknet_leaf_35_core_clk_regs``, the leaf of
 ``request_kind[1]``. The egress-clock clusters are never taken, because an
-``egress_clk`` flip-flop would make a new crossing. The flop stores the
-inverted flag (SDFHx1 has only QN), so its QN is the flag and its reset
-value is 1.
+``egress_clk`` flip-flop would make a new crossing. SDFHx1 has only QN, and
+the flop keeps the flag itself, so that it starts and resets as the RTL's
+register does and equivalence matches the two registers from equal start
+states. A NAND2 with its inputs joined turns QN into the flag, and an
+inverter turns the OAI21's output into D.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 28 22 50
 
    * - Spare
      - New net
@@ -1058,12 +1060,18 @@ value is 1.
    * - ``spare_5_0_NOR2x1_1``
      - ``error_flag_keep``
      - not reset and not STATS_CLEAR written
+   * - ``spare_5_0_NAND2x1_0``
+     - ``error_flag``
+     - the flag, from QN on both inputs
    * - ``spare_5_0_OAI21x1_0``
      - ``error_flag_next_n``
-     - not ((flag or set) and keep), to D
+     - not ((flag or set) and keep)
+   * - ``spare_5_0_INVx2_1``
+     - ``error_flag_next``
+     - (flag or set) and keep, to D
    * - ``spare_5_0_SDFHx1_0``
      - (``scan_q_10834``)
-     - the flag on QN. Clock leaf, scan enable and chain are kept.
+     - the flag's register. Clock leaf, scan enable and chain are kept.
    * - ``spare_5_0_INVx2_0``
      - ``error_flag_kind_error``
      - kind is ERROR
@@ -1071,12 +1079,13 @@ value is 1.
      - ``error_flag_bit_n``
      - not bit 16, to both inputs of ``u_egress/_1893_``
 
-The estimate written before the script was six spares and about 12 nets.
-The script opens 14: five new nets (in ``u_egress``) and nine of release
-2.0, the seven tapped nets above, the cluster's tie net, which loses 13
-inputs, and the NOR2's opcode input. The script evaluates the rewired
-netlist over all assignments of the five registers, the flag and the reset
-and stops unless bit 16 and the flop's D are as written above.
+The plan's estimate before the script was six or seven spares and about 12
+nets. The mapping takes eight spares, both INVx2 of the cluster among them,
+and opens 16 nets: seven new nets (in ``u_egress``) and nine of release 2.0,
+the seven tapped nets above, the cluster's tie net, which loses 16 inputs,
+and the NOR2's opcode input. The script evaluates the rewired netlist over
+all assignments of the five registers, the flag and the reset and stops
+unless bit 16 and the flop's D are as written above.
 
 Layout change
 -------------
@@ -1084,7 +1093,7 @@ Layout change
 The script reads release 2.0's final database and the eco stage's
 parasitics. It clears dont_touch on the used spares and on the cluster's
 tie net, rewires the pins, and sets dont_touch on the tie net again, so that
-the 11 spares left in the cluster keep the rules of release 2.0. The open
+the nine spares left in the cluster keep the rules of release 2.0. The open
 nets are those of the rewired pins alone, before and after, never every net
 of a changed cell. The script stops if an open net reaches a clock pin or a
 scan-enable pin, so that the spare flop's clock leaf and enable metal stay
@@ -1104,7 +1113,7 @@ the written database in a session of its own, as in release 1.3, and a
 violation between a new and a held wire names the held net, which the next
 attempt opens, four attempts at most.
 
-Hold on the new paths read 31.3 ps at FF before routing, with the release's
+Hold on the new paths read 38.5 ps at FF before routing, with the release's
 parasitics and no wire on the new nets, so the cluster's HB4xp67 is not
 used. A threshold-voltage swap would change the implant layers, so the ECO
 has none. The timing session extracts the routed database with sign-off's

@@ -30,6 +30,7 @@ STYLES = {
     "core_clk_node": ((0, 0, 0), "fill", 5),
     "egress_clk_node": ((200, 0, 0), "fill", 5),
     "spare_frame": ((220, 0, 200), "frame", 2),
+    "spare_used_frame": ((0, 170, 60), "frame", 4),
     "pin": ((0, 0, 0), "fill", 1),
 }
 

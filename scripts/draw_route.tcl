@@ -127,11 +127,23 @@ dict for {inst clock} $tree_cells {
   add_shape [expr {[dict exists $nodes $inst] ? "${clock}_node" : "${clock}_cell"}] [$inst getBBox]
 }
 
-# spare clusters, each framed by the box of its cells
+# spare clusters, each framed by the box of its cells. A cluster with a
+# spare in use, a gate that drives a net or a flop off its tie net, gets a
+# frame of its own colour.
 set clusters {}
+set used_clusters {}
 foreach inst [$block getInsts] {
   if {[string match spare_clock_buffer_* [$inst getName]]} continue
   if {![regexp {^spare_(.+)_[A-Za-z0-9]+_[0-9]+$} [$inst getName] -> label]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    if {($pin ne "QN" && [$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]]) ||
+        ($pin eq "D" && ![string match spare_*_tie_low [$net getName]])} {
+      if {$label ni $used_clusters} { lappend used_clusters $label }
+    }
+  }
   set box [$inst getBBox]
   if {[dict exists $clusters $label]} {
     lassign [dict get $clusters $label] x0 y0 x1 y1
@@ -144,10 +156,11 @@ foreach inst [$block getInsts] {
 if {![dict size $clusters]} { flow_error "no spare cluster in $database" }
 dict for {label corners} $clusters {
   lassign $corners x0 y0 x1 y1
-  lappend shapes [format "spare_frame %.3f %.3f %.3f %.3f" [expr {$x0 / $micron}] [expr {$y0 / $micron}] \
+  set kind [expr {$label in $used_clusters ? "spare_used_frame" : "spare_frame"}]
+  lappend shapes [format "%s %.3f %.3f %.3f %.3f" $kind [expr {$x0 / $micron}] [expr {$y0 / $micron}] \
     [expr {$x1 / $micron}] [expr {$y1 / $micron}]]
 }
-puts "draw_route: [dict size $clusters] spare clusters framed"
+puts "draw_route: [dict size $clusters] spare clusters framed, [llength $used_clusters] with spares in use ($used_clusters)"
 
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue

@@ -451,6 +451,7 @@ def spares_block(facts, run):
         fail("the database holds no spare cell")
     contents = None
     rows = []
+    used_count = 0
     for label in sorted(clusters, key=lambda label: (label[0].isdigit(), label)):
         members = clusters[label]
         kinds = {}
@@ -470,11 +471,16 @@ def spares_block(facts, run):
             fail(f"cluster {label} holds {len(flops)} flip-flops")
         column, row = label.rsplit("_", 1)
         point = {"w": f"west band, {row}", "c": f"channel {column[1:]}, {row}"}.get(column[0], f"column {column}, row {row}")
+        in_use = [spare["name"][len(f"spare_{label}_"):] for _, spare in members if spare.get("used")]
+        used_count += len(in_use)
         rows.append([label, point, f"{short(x0)}, {short(y0)} to {short(x1)}, {short(y1)}",
-                     f"{flops[0]['master']} on {flops[0]['clock']}"])
-    lines = fill(f"Every cluster holds {contents}, and every gate input is tied to the cluster's TIELOx1."
+                     f"{flops[0]['master']} on {flops[0]['clock']}",
+                     ", ".join(sorted(in_use)) if in_use else "none"])
+    lines = fill(f"Every cluster holds {contents}. Every gate input of a spare that is not in use is tied to"
+                 f" the cluster's TIELOx1, and {used_count} spares are in use."
                  f" Boxes are in um in R0. This table is generated from the final database of {run}.") + [""]
-    lines += list_table("Spare clusters", ["Cluster", "Grid point or rule", "Box (um)", "Flip-flop and clock net"], rows)
+    lines += list_table("Spare clusters", ["Cluster", "Grid point or rule", "Box (um)", "Flip-flop and clock net",
+                                           "In use"], rows)
     return lines + [""]
 
 

@@ -94,8 +94,20 @@ foreach inst [$block getInsts] {
   set clock ""
   set pin [$inst findITerm CLK]
   if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set clock [[$pin getNet] getName] }
-  lappend spares [format {{"name": %s, "master": %s, "box": %s, "clock": %s}} \
-    [quote [$inst getName]] [quote [[$inst getMaster] getName]] [box_list [$inst getBBox]] [quote $clock]]
+
+  # in use: a gate that drives a net, or a flop whose data pin left the tie net
+  set used false
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set name [[$iterm getMTerm] getName]
+    if {($name ne "QN" && [$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]]) ||
+        ($name eq "D" && ![string match spare_*_tie_low [$net getName]])} {
+      set used true
+    }
+  }
+  lappend spares [format {{"name": %s, "master": %s, "box": %s, "clock": %s, "used": %s}} \
+    [quote [$inst getName]] [quote [[$inst getMaster] getName]] [box_list [$inst getBBox]] [quote $clock] $used]
 }
 
 puts $stream "{"

@@ -168,3 +168,10 @@ error-flag-checks:
 .PHONY: error-flag-trial
 error-flag-trial: error-flag-views
 	$(MAKE) --no-print-directory trial-run TRIAL_VIEWS=$(EF_VIEWS) TRIAL_DIR=build/trial-error-flag
+
+# the layout picture of release 2.1 (a generated file), with the cluster in
+# use framed apart
+.PHONY: error-flag-picture
+error-flag-picture: ef_finish
+	FLOW_DIR=$(EF_FLOW) $(RUN_OPENROAD) scripts/draw_route.tcl
+	$(PYTHON) scripts/draw_route.py $(EF_FLOW)/route.shapes.txt runs/route.png

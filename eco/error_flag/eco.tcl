@@ -352,9 +352,9 @@ puts [format "error flag: reset from %s, one of %d copies of core_rst, setup sla
   [$reset_net getName] [llength $reset_copies] [driver_slack $reset_net]]
 
 # the spare flip-flop's output, which keeps its scan hop
-set flag_net [[$flop findITerm QN] getNet]
-if {$flag_net eq "NULL"} { flow_error "[$flop getName] has no output net" }
-if {[llength [upper_layers $flag_net]]} { flow_error "[$flag_net getName] has metal on [upper_layers $flag_net]" }
+set flop_output [[$flop findITerm QN] getNet]
+if {$flop_output eq "NULL"} { flow_error "[$flop getName] has no output net" }
+if {[llength [upper_layers $flop_output]]} { flow_error "[$flop_output getName] has metal on [upper_layers $flop_output]" }
 
 proc new_net {name} {
   if {[[ord::get_db_block] findInst $name] ne "NULL"} { flow_error "an instance is named $name" }
@@ -366,13 +366,18 @@ proc new_net {name} {
 # the netlist change
 #   set   = valid and kind is ERROR
 #   keep  = not reset and not STATS_CLEAR written
-#   D     = not ((flag or set) and keep), so the flop's inverted output is the flag
+#   D     = (flag or set) and keep, through an OAI21 and an inverter
 #   bit16 = (kind is ERROR and opcode bit 0) or (kind is STATS and flag)
-# The bit-16 gate takes the inverted word bit on both inputs. Its output
-# net to the four entries carries M6, and no other net reaches their D pins.
+# The flop keeps the flag itself, so that it starts and resets as the RTL's
+# register does, and a NAND2 with its inputs joined turns the flop's only
+# output, QN, into the flag. The bit-16 gate takes the inverted word bit on
+# both inputs. Its output net to the four entries carries M6, and no other
+# net reaches their D pins.
 set set_net [new_net u_egress/error_flag_set]
 set keep_net [new_net u_egress/error_flag_keep]
-set next_net [new_net u_egress/error_flag_next_n]
+set flag_out_net [new_net u_egress/error_flag]
+set next_n_net [new_net u_egress/error_flag_next_n]
+set next_net [new_net u_egress/error_flag_next]
 set error_net [new_net u_egress/error_flag_kind_error]
 set bit_net [new_net u_egress/error_flag_bit_n]
 set connections [list \
@@ -382,17 +387,22 @@ set connections [list \
   [spare NOR2x1 1] A [dict get $taps reset] \
   [spare NOR2x1 1] B [dict get $taps clear] \
   [spare NOR2x1 1] Y $keep_net \
-  [spare OAI21x1 0] A1 $flag_net \
+  [spare NAND2x1 0] A $flop_output \
+  [spare NAND2x1 0] B $flop_output \
+  [spare NAND2x1 0] Y $flag_out_net \
+  [spare OAI21x1 0] A1 $flag_out_net \
   [spare OAI21x1 0] A2 $set_net \
   [spare OAI21x1 0] B $keep_net \
-  [spare OAI21x1 0] Y $next_net \
+  [spare OAI21x1 0] Y $next_n_net \
+  [spare INVx2 1] A $next_n_net \
+  [spare INVx2 1] Y $next_net \
   $flop D $next_net \
   [spare INVx2 0] A [dict get $taps error_n] \
   [spare INVx2 0] Y $error_net \
   [spare AOI22x1 0] A1 $error_net \
   [spare AOI22x1 0] A2 [dict get $taps opcode0] \
   [spare AOI22x1 0] B1 [dict get $taps stats] \
-  [spare AOI22x1 0] B2 $flag_net \
+  [spare AOI22x1 0] B2 $flag_out_net \
   [spare AOI22x1 0] Y $bit_net \
   $bit16_gate A $bit_net \
   $bit16_gate B $bit_net]
@@ -464,17 +474,17 @@ $tie_net setDoNotTouch 1
 if {[$tie_net getFirstOutput] eq "NULL"} { flow_error "[$tie_net getName] lost its driver" }
 puts "error flag: dont_touch lifted on [llength $used] spares and on [$tie_net getName], which keeps it and [llength [$tie_net getITerms]] pins"
 
-# the change, evaluated with the flag and the reset as variables
-dict set leaves [$flag_net getName] $variable_word(flag)
+# the change, evaluated with the flop's state and the reset as variables
+dict set leaves [$flop_output getName] [expr {~$variable_word(flag) & $all_ones}]
 dict set leaves [$reset_net getName] $variable_word(reset)
-set after [net_values $leaves 8]
+set after [net_values $leaves 12]
 set expected_bit [word_of "($is_error & \$opcode0) | ($is_stats & \$flag)"]
-set expected_next [word_of "~(~\$reset & ~(\$valid & $is_stats & \$opcode0) & (\$flag | (\$valid & $is_error)))"]
+set expected_next [word_of "~\$reset & ~(\$valid & $is_stats & \$opcode0) & (\$flag | (\$valid & $is_error))"]
 if {![dict exists $after [$bit16_net getName]] || [dict get $after [$bit16_net getName]] != $expected_bit} {
   flow_error "after the change [$bit16_net getName] is not the new bit 16"
 }
 if {![dict exists $after [$next_net getName]] || [dict get $after [$next_net getName]] != $expected_next} {
-  flow_error "after the change [$next_net getName] is not the flag's next state, inverted"
+  flow_error "after the change [$next_net getName] is not the flag's next state"
 }
 puts "error flag: bit 16 and the flag's next state evaluate as planned over all 128 assignments"
 
