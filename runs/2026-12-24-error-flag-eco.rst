@@ -111,3 +111,46 @@ layer by layer. Nine of 38 layers change: M1 to M4 and V1 to V3 by the new
 wires, and M5 and V4 by the deletion on the NOR2's opcode input (three M5
 shapes and two V4 vias, 0.008 and 0.001 um2). M6, M7, V5, V6, the base
 layers and the implants are unchanged.
+
+Equivalence
+===========
+
+Sign-off's equivalence check compares the final netlist with the copy's
+synthesis (``files.synth``) register by register. On ef-2 and ef-3 it left
+117 registers undecided, bits 243 to 255 of the crossing FIFO's eight words
+and of the output stage's spare word, which are tied to zero in both
+netlists and have the same cells in both::
+
+   ERROR equiv        5 of 6 items passed, 195 s
+           error registers: 117 of 19846 registers' next states are undecided: u_egress.u_cdc_fifo.g_entry[0].word[243], ...
+
+The flag's register is the spare flip-flop ``spare_5_0_SDFHx1_0`` in the
+final netlist and ``u_egress.error_flag`` in the synthesis, so neither has a
+partner by name. Crossed runs of the same check, with configurations made
+for them and not committed, decide every register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final netlist
+     - Synthesis
+     - Result
+   * - ef-3
+     - the copy's
+     - 117 registers undecided (19,846 compared)
+   * - ef-3, with the copy's tie cell given the final netlist's instance name
+     - the copy's
+     - the same 117 undecided
+   * - ef-3
+     - release 2.0's
+     - differs only in bit 16 of the four response queue entries, the
+       spare flop has no partner (19,650 compared)
+   * - release 2.0's
+     - the copy's
+     - differs only in bit 16 of the four response queue entries,
+       ``u_egress.error_flag`` has no partner (19,651 compared)
+
+Keeping the flag inverted or not in the flop changed nothing (ef-2 and
+ef-3). The check's rtl item, which compares the same final netlist with the
+copy's RTL, passes. The item stands in ``signoff/pending`` with a reason
+that starts with 'tool:', and the rtl check stands in for it.

@@ -145,13 +145,18 @@ GNU make and Python 3.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database (20.4 minutes for `.ci/run` in a clean clone of `39bebd4` with an empty home, beside a `--release` run). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
-| `make signoff` | every stage to the GDS and the views of release 2.0, then the whole `signoff run signoff/agg_combiner.toml` with the project's own checks beside it. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every stage to the GDS and the views of release 2.0, the ECO of release 2.1 on that database with its own views, then the whole `signoff run` of both configurations (`signoff/agg_combiner.toml` for 2.0, `signoff/agg_combiner_error_flag.toml` for 2.1) with the project's own checks beside each. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
 | `make gds` | `build/flow/final.gds`, streamed with the seven-layer layer map, then checked for M8, M9, V7 and V8 shapes |
 | `make views` | the hand-off views under `build/views/`, all from the final database: GDS, LEF abstract (checked for pins on the edge, supplies on the feed points and no layer above M7), Liberty at SS, TT and FF (one session each), SPEF, netlist with and without supplies, and standalone SDC for `func` and `shift` |
 | `make trial` | the views placed twice (R0 and MY) in a small chip with a routed net to a pin of each interface, and the Liberty models timed against the netlist at every corner, the late model read with `-max` and the early one with `-min`. It fails on a late arc or a setup arc more than 5 ps from the netlist's, an early clock-to-output arc later than the netlist's or more than 5 ps earlier, a hold arc smaller than the netlist's or more than 5 ps larger, a missing arc or a layer above M7. `make trial-broken` runs it on a copy with a pin on M8, a late arc left out and an early arc 20 ps late, and must fail |
 | `make picture` | `runs/route.png`, the routed layout drawn from the final database, cells coloured by unit and the clock trees on top |
+| `make error-flag`, `error-flag-views` | release 2.1 under `build/eco/error_flag/`: the patched copy (`eco/error_flag/design.patch`, `bench.patch`) and its synthesis, the ECO on release 2.0's final database (`eco/error_flag/eco.tcl`, the router's check in a session of its own, `timing.tcl`), finish, GDS and the views under `build/eco/error_flag/views` |
+| `make error-flag-signoff` | sign-off of release 2.1 alone, with its own checks (the spare check with the list of used spares and its broken copies among them) |
+| `make error-flag-function` | design, testbench, coverage, mutants and the three faults of the error flag on the patched copy, by sign-off (part of `make ci`) |
+| `make error-flag-tap-trial` | the ECO script with a tap of the bit-16 net, whose wire carries M5 and M6: the stop before routing must fire |
+| `make error-flag-trial`, `error-flag-picture` | `make trial` on release 2.1's views, and the layout picture drawn from its final database |
 | `make check` | floorplan and scan rules (frozen outline, utilization, macros, pins, supplies, constraints, chains) on the global placement |
 | `make early` | `signoff run --early` on the global placement |
 | `make check-scan`, `check-reset-x`, `check-vt`, `check-gds-layers`, `check-clock-tree` | the project's own checks beside sign-off |
