@@ -326,16 +326,17 @@ foreach function {valid_n error_n opcode0 stats clear} {
   puts [format "error flag: %s from %s, setup slack %.1f ps at its driver" $function [$net getName] [driver_slack $net]]
 }
 
-# the core reset, from a buffered copy of core_rst. fifo_write_rst and the
-# egress resets are never taken, because an egress reset must leave the
-# flag as it is.
-set reset_copies {}
+# the core reset, from a buffered copy of the egress unit's own core_rst,
+# the one that resets the request registers, so that the flag's register
+# resets from the same synchronizer stage as in the RTL. The other copies,
+# fifo_write_rst among them, and the egress resets are never taken.
+set reset_roots [dict create]
 foreach net [$block getNets] {
   if {![regexp {^core_rst(\\\[\d+\\\])?$} [$net getName]]} continue
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending copy]
-    lappend reset_copies [$copy getName]
+    dict set reset_roots [$copy getName] [$net getName]
     foreach iterm [$copy getITerms] {
       if {![$iterm isInputSignal]} continue
       set function [[[$iterm getInst] getMaster] getName]
@@ -345,11 +346,36 @@ foreach net [$block getNets] {
     }
   }
 }
+set reset_root ""
+set pending [list [[[find_register u_egress/request_valid] findITerm D] getNet]]
+for {set depth 0} {$depth < 3 && $reset_root eq ""} {incr depth} {
+  set next {}
+  foreach net $pending {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set name [[$iterm getNet] getName]
+      if {[dict exists $reset_roots $name]} {
+        set reset_root [dict get $reset_roots $name]
+        break
+      }
+      lappend next [$iterm getNet]
+    }
+    if {$reset_root ne ""} break
+  }
+  set pending $next
+}
+if {$reset_root eq ""} { flow_error "no copy of core_rst reaches the D pin of u_egress/request_valid" }
+set reset_copies {}
+dict for {name root} $reset_roots {
+  if {$root eq $reset_root} { lappend reset_copies $name }
+}
 set reset_net [nearest_net $reset_copies $cluster_point]
-if {$reset_net eq ""} { flow_error "no copy of core_rst lies on M1 to M4 alone" }
+if {$reset_net eq ""} { flow_error "no copy of $reset_root lies on M1 to M4 alone" }
 dict set taps reset $reset_net
-puts [format "error flag: reset from %s, one of %d copies of core_rst, setup slack %.1f ps at its driver" \
-  [$reset_net getName] [llength $reset_copies] [driver_slack $reset_net]]
+puts [format "error flag: reset from %s, one of %d copies of %s, the request registers' reset, setup slack %.1f ps at its driver" \
+  [$reset_net getName] [llength $reset_copies] $reset_root [driver_slack $reset_net]]
 
 # the spare flip-flop's output, which keeps its scan hop
 set flop_output [[$flop findITerm QN] getNet]
