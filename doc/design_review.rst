@@ -385,8 +385,10 @@ Lesser findings, taken into the plan: the clock-tree check runs again on the
 ECO's extraction; no threshold-voltage swap is made, since it changes the
 implant layers (the ECO has none); the HB4xp67 would go ahead of the gate
 that drives the word bit, and was not needed, since hold through the open
-nets reads 25.6 ps at FF; the reset is a buffered copy of ``core_rst``, found
-by tracing the copies from the reset synchronizer's outputs; new nets take
+nets reads 25.6 ps at FF; the reset is a buffered copy of the egress unit's
+own ``core_rst[5]``, found from the reset of the request registers, never
+``fifo_write_rst`` (``core_rst[6]``) or an egress reset (the first rule
+took any copy, and took bank 2's, which sign-off's rtl check caught); new nets take
 names that no instance has, and the script stops otherwise; the
 specification states that a dropped STATS_CLEAR response takes the flag with
 it; and the script confirms the decodes' polarities on release 2.0's netlist

@@ -1004,9 +1004,15 @@ registers (valid, kind bits 2 to 0, opcode bit 0), since the flip-flops have
 only inverted outputs and synthesis chose the polarities. The ECO script
 evaluates every net whose drivers read only those registers, from the
 cells' Liberty functions, and takes each decode from the copy whose wire
-lies on M1 to M4 alone and whose wire to lay again is shortest (its nearest
-pin's distance to the cluster and its pins' half perimeter). On release 2.0
-that gives the nets below.
+lies on M1 to M4 alone and whose driver has at least 100 ps of setup slack,
+since the new load and the rerouted wire slow every path through it. Of
+those it takes the copy with the least wire to lay again (its nearest pin's
+distance to the cluster and its pins' half perimeter). The reset is a
+buffered copy of the egress unit's own core reset, the one that reaches
+the D pin of ``u_egress/request_valid``. The synchronizer drives seven
+copies, each from a register of its own, and a copy of another unit's reset
+is equal in operation but a different register to the equivalence check.
+On release 2.0 that gives the nets below.
 
 .. list-table::
    :header-rows: 1
@@ -1030,8 +1036,8 @@ that gives the nets below.
    * - STATS_CLEAR written
      - ``u_egress/stats_clear``
      - NOR2 (keep)
-   * - core reset, a buffered copy of ``core_rst``
-     - ``g_bank[2].u_bank/u_pipe/net5773_fanout1_net``
+   * - core reset, a buffered copy of the egress unit's ``core_rst[5]``
+     - ``u_egress/net5735``
      - NOR2 (keep)
    * - flag, the spare flip-flop's inverted output and scan hop
      - ``scan_q_10834``
@@ -1149,3 +1155,10 @@ as ``views/agg_combiner.lef``, and sign-off compares every build with it.
 its commit, writes an abstract of it and compares pins and outline with
 2.0's, and ``make contract-compare-broken`` must see the compare fail on a pin
 moved by one track.
+
+Release 2.1 is the error-flag ECO on release 2.0's final database (section
+"Metal-only ECO (release 2.1)"). The RTL, model, testbench and stage scripts
+of release 2.0 are unchanged, so ``make signoff`` at a commit of 2.1 builds
+release 2.0's database with stage hashes equal to its release build, signs
+it off in its own configuration, and then makes the ECO, its views and its
+sign-off. Release 2.0 is also rebuilt from its own commit, ``cd30cba``.

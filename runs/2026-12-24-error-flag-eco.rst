@@ -9,8 +9,9 @@ the model, testbench and test cases ``bench.patch``, both applied to a copy
 under ``build``. The ECO script ``eco/error_flag/eco.tcl`` edits and routes,
 ``flow/eco_check.tcl`` checks the layout around the open nets in a session of
 its own, and ``eco/error_flag/timing.tcl`` extracts and times the result.
-Runs ef-1 and ef-2 were made on the main build of release 2.0 (the database
-of eco-13's stages), at ten threads.
+Runs ef-1 to ef-3 were made on the main build of release 2.0 (the database
+of eco-13's stages), and ef-4 and ef-5 in the release build rb-3, all at ten
+threads.
 
 Netlist change
 ==============
@@ -103,54 +104,144 @@ The worst hold path of the design moved from +2.0 to +1.7 ps at FF on a path
 that no open net touches (``u_egress/request_epoch[10]`` to a response queue
 entry). The finish stage placed no filler and renamed no net.
 
+Release build
+=============
+
+rb-3 is a clone with an empty build and home. Release 2.0's stages (synth-9,
+place-12, cts-18, grt-16, route-14, eco-14) were built at ``105750e`` with
+``make finish gds views``, whose stage hashes equal those of the closing
+commit, since no later commit changes a file that they read. Their final
+netlist and DEF are byte-equal to rb-2's. The clone then moved to the
+closing commits, where ``make signoff SIGNOFF_ARGS=--record NUM_THREADS=5
+SIGNOFF_JOBS=8`` found those stages current, and made the copy, the ECO, its
+views and both sign-offs with the own checks. The first such run at
+``33417c0`` (ECO ef-4, the bank 2 reset copy) gave SIGNOFF PASS for release
+2.0 (signoff-15) and SIGNOFF FAIL for the ECO (signoff-ef-2: rtl failed,
+equiv undecided), as described above. The second, at ``1e18db0`` (ef-5),
+gave SIGNOFF PASS for release 2.0 again (signoff-16, 29 passed, its figures
+equal to signoff-14's) and passed the own checks of both. Its sign-off of the
+ECO was killed by the kernel's out-of-memory handler (9.4 GB resident) while
+three drc runs of the ECO's configuration shared the machine, so ``make
+error-flag-run SIGNOFF_ARGS=--record`` ran it again alone on the same build::
+
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  rtl          7 of 7 items passed, 1163 s
+   SIGNOFF PASS agg_combiner_error_flag: 30 passed; not applicable: lock, antenna, levels, record
+
+``--release`` gave SIGNOFF PASS for release 2.0's configuration
+(release-2.0b, 30 passed) and no verdict yet for the ECO's (release-2.1), which had passed 24 checks and was still running its drc, gatesim, rtl, mutants and faults when this was written. The
+drc group of the ECO's configuration passed on ``--seed`` 1, 2 and 3 with 0
+violations on each draw (drc-ef-s1 to drc-ef-s3). ``make error-flag-trial``
+passed on the ECO's views: late arcs within 0.2 to 0.5 ps of the netlist,
+early arcs 1.2 to 1.6 ps before it, setup and hold arcs equal. The ECO's own
+checks passed, the spare check with 8 used spares on 24 connections among
+them, and its broken copies failed as they must.
+
+.. list-table:: Release 2.0 against release 2.1 (rb-2, signoff-14 against rb-3, signoff-ef-3)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - setup WNS at SS
+     - +8.3 ps
+     - +8.3 ps
+   * - hold WNS at FF, TT, SS
+     - +2.0, +10.0, +22.2 ps
+     - +1.7, +10.0, +22.2 ps
+   * - worst slew at SS, FF
+     - 287.3, 232.5 ps
+     - 287.3, 232.5 ps
+   * - core insertion and skew at SS
+     - 342.5, 77.6 ps
+     - 342.5, 77.6 ps
+   * - IR drop VDD, VSS
+     - 1.94%, 1.67%
+     - 1.94%, 1.67%
+   * - power at SS (estimate)
+     - 71.7 mW
+     - 71.7 mW
+   * - cells, area
+     - 74,654, 12,732.0 um2
+     - 74,654, 12,732.0 um2
+   * - spares in use
+     - 0 of 867
+     - 8 of 867
+   * - nets rerouted
+     -
+     - 16 (7 new)
+   * - masks changed against release 2.0
+     -
+     - M1 to M4, V1 to V3; M5 and V4 by one deletion
+
+Not checked: the ECO's views were timed by ``make error-flag-trial`` only,
+and no chip-level run read them. The crossed equivalence runs used
+configurations that are not committed.
+
 Masks
 =====
 
-``make mask-table`` compared the GDS streams of release 2.0 and of ef-2
-layer by layer. Nine of 38 layers change: M1 to M4 and V1 to V3 by the new
+``make mask-table`` compared the GDS streams of release 2.0 (eco-14) and of
+ef-5 in the release build layer by layer. Nine of 38 layers change: M1 to M4 and V1 to V3 by the new
 wires, and M5 and V4 by the deletion on the NOR2's opcode input (three M5
 shapes and two V4 vias, 0.008 and 0.001 um2). M6, M7, V5, V6, the base
 layers and the implants are unchanged.
 
-Equivalence
-===========
+Equivalence and the reset copy
+==============================
 
 Sign-off's equivalence check compares the final netlist with the copy's
-synthesis (``files.synth``) register by register. On ef-2 and ef-3 it left
-117 registers undecided, bits 243 to 255 of the crossing FIFO's eight words
-and of the output stage's spare word, which are tied to zero in both
-netlists and have the same cells in both::
+synthesis register by register. On ef-2 and ef-3 it left 117 registers
+undecided, bits 243 to 255 of the crossing FIFO's eight words and of the
+output stage's spare word::
 
    ERROR equiv        5 of 6 items passed, 195 s
            error registers: 117 of 19846 registers' next states are undecided: u_egress.u_cdc_fifo.g_entry[0].word[243], ...
 
-The flag's register is the spare flip-flop ``spare_5_0_SDFHx1_0`` in the
-final netlist and ``u_egress.error_flag`` in the synthesis, so neither has a
-partner by name. Crossed runs of the same check, with configurations made
-for them and not committed, decide every register:
+Crossed runs of the same check, with configurations made for them and not
+committed, decided every register when one side was release 2.0's: the
+ECO's netlist against release 2.0's synthesis, and release 2.0's netlist
+against the copy's synthesis, differed only in bit 16 of the four response
+queue entries. Giving the copy's tie cell the final netlist's instance name
+changed nothing. The item was first written down as a fault of the tool,
+and that was wrong.
+
+The cause showed in the release build (rb-3). There sign-off's rtl check,
+which had passed on ef-2, paired the spare flop with ``u_egress.error_flag``
+and failed it (signoff-ef-2)::
+
+   FAIL  rtl          5 of 6 items passed, 2192 s
+           fail registers: 1 of 19803 registers' next states differ from the RTL: u_egress.error_flag
+
+The reset synchronizer drives seven copies of the core reset, each from a
+register of its own, and the RTL resets the flag with the egress unit's
+copy, ``core_rst[5]``. The script had taken a buffered copy of
+``core_rst[3]``, the bank 2 copy, which is equal in operation but is another
+register to a register-by-register check. The script now takes only copies
+of the reset that reaches ``u_egress/request_valid``, and found
+``u_egress/net5735``, a copy of ``core_rst[5]``. The rule also keeps
+``core_rst[6]`` (``fifo_write_rst``) out, which the plan forbids and the
+first rule had allowed. With it the equiv check passed with 6 of 6 items in
+a try run on the main build and in the release build's sign-off of ef-5
+(signoff-ef-3), and the rtl check passed there too. The pending list is empty
+again.
 
 .. list-table::
    :header-rows: 1
 
-   * - Final netlist
-     - Synthesis
-     - Result
-   * - ef-3
-     - the copy's
-     - 117 registers undecided (19,846 compared)
-   * - ef-3, with the copy's tie cell given the final netlist's instance name
-     - the copy's
-     - the same 117 undecided
-   * - ef-3
-     - release 2.0's
-     - differs only in bit 16 of the four response queue entries, the
-       spare flop has no partner (19,650 compared)
-   * - release 2.0's
-     - the copy's
-     - differs only in bit 16 of the four response queue entries,
-       ``u_egress.error_flag`` has no partner (19,651 compared)
-
-Keeping the flag inverted or not in the flop changed nothing (ef-2 and
-ef-3). The check's rtl item, which compares the same final netlist with the
-copy's RTL, passes. The item stands in ``signoff/pending`` with a reason
-that starts with 'tool:', and the rtl check stands in for it.
+   * - Run
+     - Reset tap
+     - equiv
+     - rtl
+   * - ef-2 (signoff-ef-1)
+     - copy of ``core_rst[3]``, flag inverted in the flop
+     - 117 undecided
+     - passes (the flop had no partner)
+   * - ef-4 (signoff-ef-2)
+     - copy of ``core_rst[3]``, flag kept in the flop
+     - 117 undecided
+     - fails on ``u_egress.error_flag``
+   * - ef-5 (signoff-ef-3)
+     - copy of ``core_rst[5]``
+     - passes, 6 of 6
+     - passes, 7 of 7 (signoff-ef-3)

@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow on eight threads, and the closing runs
 (synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
 release 1.2 build (synth-6 to signoff-7) and the release 2.0 builds (rb-1, rb-2) on ten. The eco-4s, eco-5 and
-eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7 took ten. Setup slack is at SS and hold at FF. Up to
+eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7 and ef-1 to ef-4 took ten. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -687,14 +687,14 @@ here is an estimate.
      - gpl, place, cts, grt and route of ``a302232``, and eco and finish of
        the release build, rerun on four threads from the ten-thread build's
        inputs: each wrote the same DEF (route 53 minutes on four threads)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - eco-t1
      - ``make eco-spacing-trial`` on route-7's database, two threads: trial
        buffers under an M4 clock wire (CTS_NDR_58), held clock metal widened;
@@ -797,80 +797,80 @@ here is an estimate.
    * - sc-1
      - statistics-clear ECO on eco-8 (release 1.2), nets of the new cells
        open; stopped by hand with 18 router violations on M2
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 18 (router)
      - 72,519
-     - 
+     -
    * - sc-2
      - ECO with the nets over the new cells open (840); 7 router
        violations, second route in the session stopped on DRT-0218
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 7 (router)
      - 72,519
-     - 
+     -
    * - sc-3
      - ECO with the nets over or beside the new cells open (1,052); the
        same 7 violations, second route stopped on DRT-0053
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 7 (router)
      - 72,519
-     - 
+     -
    * - sc-4
      - ECO, a new session with the nets named by sc-3 open (1,056); routed,
        no swap needed, worst new-cell slew 261.1 ps
      - +13.0 ps
-     - 
+     -
      - 0
      - +5.3 ps
      - 0
      - 0 (router)
      - 72,519
-     - 
+     -
    * - signoff-sc-1
      - ``signoff run`` of the ECO configuration on sc-4: frozen, equiv,
        slack, electrical, goals pass; routing (12 corner-spacing pairs on
        M2 and M3) and DRC (3 M3.S.6 markers) fail
      - +13.0 ps
-     - 
+     -
      - 0
-     - 
+     -
      - 0
      - 12 pairs (sign-off routing), 3 (DRC)
      - 72,519
-     - 
+     -
    * - sc-5
      - ECO with the 31 nets of the sign-off's and sc-3's pairs open (1,068);
        the router's checker then found 5 pairs around the change
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 0 (router), 5 pairs (checker)
      - 72,519
-     - 
+     -
    * - sc-6
      - ECO in the release build of 1.3, two attempts; DEF byte-equal to sc-4
      - +13.0 ps
-     - 
+     -
      - 0
      - +5.3 ps
      - 0
      - 0 (router), 0 (in-session checker)
      - 72,519
-     - 
+     -
    * - signoff-8
      - ``signoff run`` of release 1.2's configuration in the release build
        of 1.3, SIGNOFF PASS (29 passed), figures equal to signoff-7
@@ -897,25 +897,25 @@ here is an estimate.
      - the router's checker in a session of its own on sc-6's routed
        database: 13 pairs between an open and a held net, the 12 of
        signoff-sc-2 and one more
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 13 pairs (checker)
      - 72,519
-     - 
+     -
    * - sc-7
      - ECO in the release build of 1.3 with the check in a session of its
        own: four attempts (13, 3, 0 pairs), 1,072 nets open, no swap
      - +13.0 ps
-     - 
+     -
      - 0
      - +4.9 ps
      - 0
      - 0 (router), 0 pairs (checker)
      - 72,519
-     - 
+     -
    * - signoff-9
      - ``signoff run`` of release 1.2's configuration in the release build
        of 1.3 (sc-7), SIGNOFF PASS (29 passed)
@@ -1115,6 +1115,77 @@ here is an estimate.
      - DRC and LVS pass
      - 74,654
      - 12,732.0 um2
+   * - ef-1
+     - error-flag ECO on the main build's release 2.0 database: six spares, the clear decode tapped at its root; 14 nets routed, 0 violations; the router's check first stopped on DRT-0415, then found 0
+     - -9.8 ps (counter clear path)
+     - not read
+     - not read
+     - +1.6 ps
+     -
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - ef-2, signoff-ef-1
+     - decode copies tapped only with 100 ps of slack at their driver; 14 nets, 0 violations; sign-off of the ECO's configuration: 30 passed, equiv undecided on 117 registers, record not yet written
+     - +8.3 ps
+     - not read
+     - 0
+     - +1.6 ps at FF
+     -
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - ef-3
+     - the flop keeps the flag itself (eight spares); 16 nets, 0 violations, 0 in the router's check
+     - +8.3 ps
+     - not read
+     - not read
+     - +1.7 ps
+     -
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - synth-9, place-12, cts-18, grt-16, route-14, eco-14 (rb-3)
+     - release build of release 2.0's stages at ``105750e`` from an empty build and home (stage hashes equal to the closing commit's); final netlist and DEF byte-equal to rb-2's
+     - +8.3 ps (eco)
+     - not read
+     - 0
+     - +2.0 ps (eco)
+     - 0
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - ef-4, signoff-15, signoff-ef-2
+     - ``make signoff --record`` on rb-3 at ``33417c0``: release 2.0 SIGNOFF PASS (29 passed); the ECO with the bank 2 reset copy: SIGNOFF FAIL, rtl fails on ``u_egress.error_flag``, equiv undecided on 117 registers
+     - +8.3 ps
+     - not read
+     - 0
+     - +1.7 ps at FF
+     - 0
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - ef-5, signoff-16, signoff-ef-3
+     - ``make signoff --record`` on rb-3 at ``1e18db0``, the egress unit's own reset copy: release 2.0 SIGNOFF PASS (29 passed), own checks of both pass; the ECO's sign-off was killed by the kernel's out-of-memory handler beside three drc runs and rerun alone (``make error-flag-run``): SIGNOFF PASS (30 passed), equiv and rtl pass
+     - +8.3 ps
+     - not read
+     - 0
+     - +1.7 ps at FF
+     - 0
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - release-2.0b, release-2.1, drc-ef-s1 to drc-ef-s3
+     - ``--release`` of release 2.0's configuration on rb-3: SIGNOFF PASS (30 passed); ``--release`` of the ECO's: 24 checks passed, the rest still running when recorded; drc of the ECO's configuration on seeds 1, 2 and 3 passes; ``make error-flag-trial`` passes
+     -
+     -
+     -
+     -
+     -
+     - DRC 0 on every draw
+     -
+     -
+
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
 
@@ -1128,5 +1199,5 @@ eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
 threshold-voltage swaps and pin joins", "Second closing run", "Release
 1.0", "Eco stage: held wiring", "Third closing run", "Re-spin: release 2.0", "Eco stage: clock spacing
-trial", "Scan enable: slew at the SE pins", "Release 1.2" and
-"Statistics-clear ECO" describe the runs that decided something.
+trial", "Scan enable: slew at the SE pins", "Release 1.2", "Statistics-clear ECO" and "Error-flag ECO:
+release 2.1" describe the runs that decided something.

@@ -10,15 +10,67 @@ asynchronous 800 MHz egress clock, closed at SS 0.63 V 100 C.
 
 ![routed agg_combiner](runs/route.png)
 
-Routed layout of run eco-13 (release 2.0, release build), drawn from the final
-database by `make picture`. Cells are coloured by unit: ingress blue, bank
-queues violet, bank pipelines green, egress orange, and the egress output
-stage on the egress clock yellow. The eight SRAM macros are outlined in a
-row across the middle, each bank a mirrored key/sum macro and a count macro
-facing across a 14.4 um channel. The 51 spare cell clusters are framed in
-magenta. The `core_clk` tree is drawn in black and the `egress_clk` tree in
-red, heavy where a net carries an eighth or more of its clock's sinks. Leaf
-clock nets and power straps are left out.
+Routed layout of release 2.1 (run ef-5 of the release build rb-3), drawn
+from the final database by `make error-flag-picture`. Cells are coloured by
+unit: ingress blue, bank queues violet, bank pipelines green, egress orange,
+and the egress output stage on the egress clock yellow. The eight SRAM
+macros are outlined in a row across the middle, each bank a mirrored
+key/sum macro and a count macro facing across a 14.4 um channel. The 51
+spare cell clusters are framed in magenta, and cluster 5_0, whose spares
+the error flag uses, in green near the south edge. The `core_clk` tree is
+drawn in black and the `egress_clk` tree in red, heavy where a net carries
+an eighth or more of its clock's sinks. Leaf clock nets and power straps
+are left out.
+
+## Release 2.1
+
+Release 2.1 adds an error flag to release 2.0 as a metal-only ECO: bit 16
+of a STATS response is 1 when an ERROR response has been written since the
+later of the last core reset and the last STATS_CLEAR (interface
+specification, section "Error flag"). The flag is built from eight spares
+of one `core_clk` cluster on release 2.0's final database. No cell of
+release 2.0 is added, removed, moved or resized, fill included, and the new
+wires lie on M1 to M4 (implementation plan, section "Metal-only ECO
+(release 2.1)"; record "Error-flag ECO: release 2.1"). The frozen RTL, model,
+bench and stage scripts of release 2.0 are unchanged; the change lives in
+`eco/error_flag/` as patches applied to a copy and as the ECO's scripts.
+`make signoff` builds release 2.0, runs its configuration, then the ECO and
+its views, and runs `signoff/agg_combiner_error_flag.toml` with the own
+checks.
+
+**Release 2.1 is commit `1e18db0`.** Its release build rb-3 is a
+clone with an empty build and home. Release 2.0's stages were built there
+at `105750e`, whose stage hashes equal those of the closing commit, and came
+out byte-equal to release 2.0's release build (final netlist and DEF). At
+`1e18db0`, `make signoff SIGNOFF_ARGS=--record` found those stages current
+and made the copy, the ECO (ef-5), its views and both sign-offs with the own
+checks: release 2.0's configuration gave **SIGNOFF PASS** (signoff-16, 29
+passed) and its own checks pass. The ECO's sign-off in that run was killed
+by the kernel's out-of-memory handler while three drc runs shared the
+machine, and `make error-flag-run SIGNOFF_ARGS=--record` on the same build
+then gave **SIGNOFF PASS** with 30 checks passed (signoff-ef-3), equivalence against the copy's synthesis, `[frozen]` and the LEF contract among them. The ECO's own checks pass: scan shift on all 12
+chains, reset, the clock tree on the ECO's extraction (unchanged: 342.5 ps
+and 77.6 ps at SS), SLVT share, GDS layers, final floorplan, and the spare
+check with the script's list of 8 used spares and 24 connections, which
+also fails on its two broken copies as it must. `--release` gave SIGNOFF
+PASS for release 2.0's configuration (release-2.0b, 30 passed) and
+no verdict yet for the ECO's (release-2.1), which had passed 24 checks and was still running its drc, gatesim, rtl, mutants and faults when this was written. The drc group of the ECO's
+configuration passed on `--seed` 1, 2 and 3 (drc-ef-s1 to drc-ef-s3, 0
+violations each), and `make error-flag-trial` passed on 2.1's views. Release
+2.0 is rebuilt from its own commit `cd30cba` and, with equal stage hashes,
+by `make signoff` at 2.1's commit.
+
+Open in release 2.1:
+
+- one departure from the plan's held layers: the gate that drives response
+  word bit 16 feeds the four queue entries over an M6 run, and no other net
+  reaches them, so the gate is rewired instead of being left unloaded. Its
+  opcode input loses one V4 via and its M5 landing, the only change on M5 to
+  M7 and V4 to V6. `[frozen]` keeps every held layer and excepts that net
+  by name with the reason,
+- hold at FF gives up 0.3 ps against release 2.0 (+1.7 ps) on a path that no
+  rerouted net touches, by the coupling of the new wires,
+- the items left open by release 2.0 below.
 
 ## Release 2.0
 
@@ -28,7 +80,7 @@ clear (opcode 0x03) in the RTL instead of an ECO, 51 clusters of spare
 cells for later metal-only changes, and the high-fanout leaf nets picked by
 rule before global routing (implementation plan, sections "Spare cells" and
 "High-fanout nets"; record "Re-spin: release 2.0"). The RTL freeze is
-`6ff1ee7`. `make signoff` builds only release 2.0 and signs it off with
+`6ff1ee7`. At its commit, `make signoff` builds only release 2.0 and signs it off with
 `signoff/agg_combiner.toml`.
 
 **Release 2.0 is commit `cd30cba`, signed off.** One `make signoff
@@ -95,42 +147,46 @@ the commit, an empty `build/` and `make signoff`.
 SRAM paths rest on the macro's typical-only Liberty, so every timing figure
 that includes one is an estimate. Timing is at SS with 5% OCV (10% on the
 SRAMs) and the specification's uncertainty, hold at FF, SS and TT. Every
-figure is from the release build of release 2.0 (rb-2: runs synth-8 to
-eco-13 and signoff-14) unless the table names another; release 1.2's figure follows
-in brackets where the re-spin moved it.
+figure is release 2.1's, from its release build (rb-3: release 2.0's stages
+synth-9 to eco-14, the ECO ef-5 and signoff-ef-3), unless the table names
+another. Release 2.0's figure (rb-2, signoff-14) follows in brackets where
+the ECO moved it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| setup WNS (SS), every mode | 0 | +8.3 ps, bank 1 pipeline (release 1.2: +13.0 ps); `shift` +4.58 ns | signoff-14 |
-| hold WNS, every mode and corner | 0 | +2.0 ps at FF, +10.0 ps at TT, +22.2 ps at SS (+4.2, +14.5, +25.9 ps) | signoff-14 |
-| routing | no violation | 0 from the router (route-13, eco-13); routing check passes | signoff-14 |
-| DRC, LVS | no class of error beyond a stock block's | both pass; DRC 0 on the 94 windows of the default draw | signoff-14 |
-| static IR drop | at most 2.5% per rail | 1.94% VDD, 1.67% VSS (2.15%, 1.83%) | signoff-14 |
-| clock pin slew | at most 60 ps | 47.3 ps at TT, a spare flip-flop (45.3 ps); clocks check passes | signoff-14 |
-| slew, capacitance | Liberty limits (320 ps), aim 288 ps | worst slew 287.3 ps at SS, 232.5 ps at FF, 0 pins over 288 ps (298.6, 303.4 ps); capacitance 15.8 fF of 23.0 fF | signoff-14 |
-| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 342.5 ps, 77.6 ps at SS; 283.5 ps, 68.7 ps at TT; 254.7 ps, 66.2 ps at FF (332.3 ps, 58.9 ps at SS). Egress 217.0 ps, 42.4 ps at SS; 169.8 ps, 28.7 ps at TT; 148.9 ps, 24.8 ps at FF | own check on the views' SPEF of eco-13 |
-| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-14 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-14 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-14 |
-| line and branch coverage | at least 90% | 100%, 100% | signoff-14 |
-| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic | signoff-14 |
-| review and fix faults | caught | 3 of 3, the clear-to-zero fault among them | signoff-14 |
-| placed cells | about 48,000 (plan), ceiling 96,000 | 74,654 without taps and fill, 867 of them spares (72,295) | eco-13 |
-| cell area, final utilization | recorded | 12,732.0 um2, 55.9% of the core with macros; less the spares and their 24 clock buffers 12,629.9 um2, 55.7% | eco-13 |
-| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-14 |
-| utilization at floorplan | 50% | 50.03% of the frozen core (49.97%) | floorplan of rb-2 |
-| SLVT share | at most 35% | 18.6% of 74,654 cells (17.2% with fill), none of them spares (18.1%) | own check on eco-13 |
-| spare clusters | about 50 clusters, about 850 cells, every cell within 30 um | 51 clusters of 17 cells, 867 cells, farthest cell 27.65 um | own check on eco-13 |
-| pins, outline | those of release 1.3 | 548 pins, 616 shapes and the outline equal to a floorplan of `051cdd8`; `[[rebuilt]]` against `views/agg_combiner.lef` passes | `make contract-compare` (main build), signoff-14 |
-| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% | pdn stage of rb-2 |
-| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of eco-13 |
-| scan chains | 12, within 10% of the mean | 12 chains of 1,638 or 1,639 flops, the 51 spares included; shift simulation passes on every chain | own checks on the final netlist of eco-13 |
-| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of eco-13 |
-| global routing overflow | none before detailed routing | 0 (24.16% of the resources used) | grt-15 |
-| placement trial of the views | late arcs within 5 ps of the netlist, early and hold arcs bounded | passes on eco-13's views: late arcs within 0.5 ps, early arcs 1.2 to 1.6 ps before the netlist's, setup and hold arcs equal; `make trial-broken` fails | `make trial` on rb-2 |
+| setup WNS (SS), every mode | 0 | +8.3 ps, bank 1 pipeline, as release 2.0; `shift` +4.58 ns; 40.1 ps through the rerouted nets | signoff-ef-3, ef-5 |
+| hold WNS, every mode and corner | 0 | +1.7 ps at FF (+2.0 ps), +10.0 ps at TT, +22.2 ps at SS; 25.6 ps through the rerouted nets | signoff-ef-3, ef-5 |
+| routing | no violation | 0 from the router on the 16 rerouted nets, 0 in the router's check of the 10 tiles around them; routing check passes | ef-5, signoff-ef-3 |
+| DRC, LVS | no class of error beyond a stock block's | both pass; DRC 0 on the 94 windows of the default draw and of `--seed` 1, 2 and 3 | signoff-ef-3, drc-ef-s1 to drc-ef-s3 |
+| static IR drop | at most 2.5% per rail | 1.94% VDD, 1.67% VSS | signoff-ef-3 |
+| clock pin slew | at most 60 ps | 47.3 ps at TT, a spare flip-flop; clocks check passes | signoff-ef-3 |
+| slew, capacitance | Liberty limits (320 ps), aim 288 ps | worst slew 287.3 ps at SS, 232.5 ps at FF, 0 pins over 288 ps; capacitance 15.8 fF of 23.0 fF; worst on a rerouted net 212.1 ps | signoff-ef-3, ef-5 |
+| insertion delay, skew | at most 350 ps, 80 ps at every corner | core 342.5 ps, 77.6 ps at SS; 283.5 ps, 68.7 ps at TT; 254.7 ps, 66.2 ps at FF, as release 2.0, with 2.4 ps of skew margin left at SS. Egress 217.0 ps, 42.4 ps at SS; 169.8 ps, 28.7 ps at TT; 148.9 ps, 24.8 ps at FF | own check on the views' SPEF of ef-5 |
+| cells added, removed, moved, resized | 0 each (metal-only) | 0, 0, 0, 0; fill unchanged | signoff-ef-3 (`[frozen]`) |
+| nets rerouted | at most 24, twice the plan's estimate of 12 | 16 (7 new) | signoff-ef-3 |
+| spares used | one `core_clk` cluster | 8 of cluster 5_0's 17 (NOR2x1 0 and 1, NAND2x1 0, OAI21x1 0, INVx2 0 and 1, AOI22x1 0, SDFHx1 0); the spare check passes with the script's list | ef-5, own check |
+| masks changed | M1 to M4 and V1 to V3 only, the plan's aim | M1 to M4, V1 to V3, and M5 and V4 by one deletion on one net (three M5 shapes and two V4 vias, 0.008 and 0.001 um2); M6, M7, V5, V6 and the base layers unchanged | `make mask-table` on rb-3 |
+| uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-ef-3 |
+| hot-group rate | at least 0.999 | 1.0 | signoff-ef-3 |
+| one-bank rate | at least 0.495 | 0.5 | signoff-ef-3 |
+| line and branch coverage | at least 90% | 100%, 100% on the copy | signoff-ef-3 |
+| mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic, on the copy | signoff-ef-3 |
+| faults of the flag | caught | 3 of 3 (flag cleared by STATS, cleared by an egress reset, read after its clear) | signoff-ef-3 |
+| placed cells | about 48,000 (plan), ceiling 96,000 | 74,654 without taps and fill, 867 of them spares (8 in use) | signoff-ef-3 |
+| cell area, final utilization | recorded | 12,732.0 um2, 55.9% of the core with macros | signoff-ef-3 |
+| die area | 44,700 to 44,710 um2 (frozen outline) | 44,705.1 um2 (257.904 x 173.340 um) | signoff-ef-3 |
+| utilization at floorplan | 50% | 50.03% of the frozen core | floorplan of rb-3 |
+| SLVT share | at most 35% | 18.6% of 74,654 cells (17.2% with fill), none of them spares | own check on ef-5 |
+| spare clusters | about 50 clusters, about 850 cells, every cell within 30 um | 51 clusters of 17 cells, 867 cells, farthest cell 27.65 um | own check on ef-5 |
+| pins, outline | those of release 2.0 | `[[rebuilt]]` against `views/agg_combiner.lef` and `[frozen]` pins, pin order and outline pass | signoff-ef-3 |
+| strap track share M4, M5, M6, M7 | at most 20% each | 0.0%, 17.7%, 17.5%, 17.5% (the straps are unchanged) | pdn stage of rb-3 |
+| M8, M9, V7, V8 shapes in GDS | none | none | own check on the GDS of ef-5 |
+| scan chains | 12, within 10% of the mean | 12 chains of 1,638 or 1,639 flops, the 51 spares included; shift simulation passes on every chain | own checks on the final netlist of ef-5 |
+| four-state reset simulation | no control output unknown after reset | passes | own check on the final netlist of ef-5 |
+| placement trial of the views | late arcs within 5 ps of the netlist, early and hold arcs bounded | passes on ef-5's views: late arcs within 0.5 ps, early arcs 1.2 to 1.6 ps before the netlist's, setup and hold arcs equal | `make error-flag-trial` on rb-3 |
 
-Power at SS on the sustained workload is 71.7 mW (71.0 mW), of which
-49.4 mW is the SRAMs' stated figure, so it is an estimate (signoff-14).
+Power at SS on the sustained workload is 71.7 mW, as release 2.0, of which 49.4 mW is the
+SRAMs' stated figure, so it is an estimate (signoff-ef-3).
 
 ## Building
 
@@ -144,7 +200,7 @@ GNU make and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database (20.4 minutes for `.ci/run` in a clean clone of `39bebd4` with an empty home, beside a `--release` run). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
+| `make ci` | the test command: the model's self-check, then lock, design, testbench, coverage, mutants and the faults by sign-off beside the flow through global placement, spare insertion and scan stitching, then the floorplan and scan rules, the spare check and sign-off's early constraint check on that database, beside the design, testbench, coverage, mutants and faults of release 2.1's patched copy (22.0 minutes for `.ci/run` in a clean clone of `c5619b4` with an empty home, beside the release build's ECO and views). Global placement runs on the release's ten threads, so CI places exactly as the release build does up to that stage; legalization, routing and the eco stage are left to `make signoff` |
 | `make signoff` | every stage to the GDS and the views of release 2.0, the ECO of release 2.1 on that database with its own views, then the whole `signoff run` of both configurations (`signoff/agg_combiner.toml` for 2.0, `signoff/agg_combiner_error_flag.toml` for 2.1) with the project's own checks beside each. Every stage of the flow runs on ten threads, the count of the release build, whatever `NUM_THREADS` says, so a plain `make signoff` rebuilds the released database; `NUM_THREADS` (default 8) and `SIGNOFF_JOBS` set the threads of the checks and of sign-off. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make platform` | the seven-layer ASAP7 platform under `build/platform/asap7_7lm`, derived from the installed kit |
 | `make synth`, `floorplan`, `pdn`, `gpl`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | each stage's database under `build/flow/`; a stage reruns when the content of its inputs changes |
