@@ -129,7 +129,7 @@ error-flag-run SIGNOFF_ARGS=--record`` ran it again alone on the same build::
    SIGNOFF PASS agg_combiner_error_flag: 30 passed; not applicable: lock, antenna, levels, record
 
 ``--release`` gave SIGNOFF PASS for release 2.0's configuration
-(release-2.0b, 30 passed) and no verdict yet for the ECO's (release-2.1), which had passed 24 checks and was still running its drc, gatesim, rtl, mutants and faults when this was written. The
+(release-2.0b, 30 passed) and SIGNOFF PASS for the ECO's (release-2.1, 31 passed, the record check equal to ``runs/signoff.csv``). The
 drc group of the ECO's configuration passed on ``--seed`` 1, 2 and 3 with 0
 violations on each draw (drc-ef-s1 to drc-ef-s3). ``make error-flag-trial``
 passed on the ECO's views: late arcs within 0.2 to 0.5 ps of the netlist,

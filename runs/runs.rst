@@ -1176,7 +1176,7 @@ here is an estimate.
      - 74,654
      - 12,732.0 um2
    * - release-2.0b, release-2.1, drc-ef-s1 to drc-ef-s3
-     - ``--release`` of release 2.0's configuration on rb-3: SIGNOFF PASS (30 passed); ``--release`` of the ECO's: 24 checks passed, the rest still running when recorded; drc of the ECO's configuration on seeds 1, 2 and 3 passes; ``make error-flag-trial`` passes
+     - ``--release`` of release 2.0's configuration on rb-3: SIGNOFF PASS (30 passed); ``--release`` of the ECO's: SIGNOFF PASS (31 passed); drc of the ECO's configuration on seeds 1, 2 and 3 passes; ``make error-flag-trial`` passes
      -
      -
      -

@@ -54,7 +54,7 @@ and 77.6 ps at SS), SLVT share, GDS layers, final floorplan, and the spare
 check with the script's list of 8 used spares and 24 connections, which
 also fails on its two broken copies as it must. `--release` gave SIGNOFF
 PASS for release 2.0's configuration (release-2.0b, 30 passed) and
-no verdict yet for the ECO's (release-2.1), which had passed 24 checks and was still running its drc, gatesim, rtl, mutants and faults when this was written. The drc group of the ECO's
+SIGNOFF PASS for the ECO's (release-2.1, 31 passed, the record check equal to `runs/signoff.csv`). The drc group of the ECO's
 configuration passed on `--seed` 1, 2 and 3 (drc-ef-s1 to drc-ef-s3, 0
 violations each), and `make error-flag-trial` passed on 2.1's views. Release
 2.0 is rebuilt from its own commit `cd30cba` and, with equal stage hashes,
