@@ -109,7 +109,7 @@ Ports
 
 A transfer takes place on a rising clock edge at which valid and ready are both
 high. Once ``out_valid`` is high it stays high, and ``out_data`` stays
-unchanged, until the beat is taken, unless ``egress_rst_n`` is asserted.
+unchanged, until the beat is taken or the internal egress reset is asserted.
 ``in_valid`` and ``in_data`` follow the same rule from the parser's side, but
 the block does not depend on it.
 
@@ -353,7 +353,8 @@ that was current when it was installed.
 
 A FLUSH beat closes the current epoch. Ingress holds the beats behind it
 until every record accepted before it has been merged or installed. The epoch
-is then advanced, and every bank walks all 256 of its slots. The walk emits
+is then advanced, as the FLUSH leaves ingress, so every beat behind it
+carries the new epoch. Every bank then walks all 256 of its slots. The walk emits
 each valid group of the closed epoch as FLUSH and clears its slot. A record of
 the new epoch that meets a group of the closed epoch in its slot evicts it as
 EVICT with the closed epoch. Every group of the closed epoch is emitted
@@ -366,8 +367,9 @@ the epoch advanced. Groups of that epoch evicted before the FLUSH are not
 counted.
 
 A second FLUSH is held at ingress until the FLUSH_DONE of the first has left
-the response queue toward the crossing FIFO. Records accepted while a walk
-runs are merged at a lower rate, but every walk ends within 1,032 core cycles
+the response queue toward the crossing FIFO. While a walk runs the walker
+takes the table port first, so records can wait until the walk ends, but
+every walk ends within 1,032 core cycles
 of the epoch advance, not counting cycles in which a bank waits for room in its
 emission queue.
 
@@ -433,13 +435,13 @@ Throughput
 With no walk running and ``out_ready`` high, ingress accepts
 
 - one record per cycle for a single hot group,
-- at least 0.99 records per cycle, sustained, for uniformly hashed groups that
-  fit the tables,
-- at least 0.495 records per cycle for distinct groups that all fall in one
-  bank.
+- at least 0.99 records per cycle, sustained, for uniformly hashed groups
+  (each record equally likely to fall in any bank, independently of the
+  others) that fit the tables,
+- one record every two cycles for distinct groups that all fall in one bank.
 
-The egress stream runs at one beat per ``egress_clk`` cycle while beats are
-available.
+The egress stream runs at one beat per ``egress_clk`` cycle while beats wait
+in the emission or response queues or the crossing FIFO.
 
 Resets
 ======
@@ -461,12 +463,15 @@ Core reset alone
 - All tables, queues, pipelines, counters, the epoch and the responses not
   yet written into the crossing FIFO are cleared. The groups that were held in
   the tables are lost without being emitted.
-- The words in the crossing FIFO are discarded. A word that the output stage
+- The egress side reads the crossing FIFO for up to one ``core_clk`` cycle
+  and three ``egress_clk`` cycles after the internal core reset is asserted.
+  The words left in the FIFO then are discarded. A word that the output stage
   has already taken is kept and is sent, with ``out_valid`` held high and
   ``out_data`` unchanged until it is taken.
 - After the release, each bank clears all 256 slots, which takes at least 256
-  core cycles, and ``in_ready`` stays low until every bank and the crossing
-  FIFO are ready. A beat offered in the first cycle in which ``in_ready`` is
+  core cycles, and ``in_ready`` stays low until every bank has cleared its
+  slots and the crossing FIFO has been cleared, which waits for the end of an
+  egress reset. A beat offered in the first cycle in which ``in_ready`` is
   high is accepted and processed normally.
 
 Egress reset alone
@@ -474,7 +479,9 @@ Egress reset alone
 
 - ``out_valid`` is low in every cycle in which the internal egress reset is
   asserted, and until the crossing FIFO has been cleared after the release.
-- The words in the crossing FIFO are discarded and counted in the STATS
+- The core side writes the crossing FIFO for up to one ``egress_clk`` cycle
+  and three ``core_clk`` cycles after the internal egress reset is asserted.
+  The words left in the FIFO then are discarded and counted in the STATS
   dropped counter. The output stage holds at most two words, which are
   discarded and not counted.
 - The core domain keeps its state. While the crossing FIFO is being cleared,
@@ -484,7 +491,9 @@ Egress reset alone
   first cycle in which it is available. A DMA engine that holds
   ``out_ready`` high in the first cycle after the release takes it normally.
 
-A reset pulse of one cycle on either port has the full effect above.
+Each reset port must be held low for at least two cycles of its domain's
+clock. A pulse of one cycle has the full effect above only when it is driven
+from that clock.
 
 Scan and test
 =============

@@ -1185,6 +1185,16 @@ here is an estimate.
      - DRC 0 on every draw
      -
      -
+   * - bench-2.0, bench-2.1
+     - ``signoff run --only lock,design,bench`` of release 2.0's and release 2.1's configurations with the hot-group goal at 1.0 and the one-bank goal at 0.5: PASS (3 of 3 each); uniform 0.9965, hot group 1.0, one bank 0.5 in both
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.

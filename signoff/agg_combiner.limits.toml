@@ -71,11 +71,11 @@ min = 0.99
 
 [[goal]]
 figure = "bench_hot_rate"
-min = 0.999
+min = 1.0
 
 [[goal]]
 figure = "bench_bank_rate"
-min = 0.495
+min = 0.5
 
 # outline fixed at RTL freeze: die 257.904 x 173.340 um, from 50% utilization
 [[goal]]

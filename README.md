@@ -167,8 +167,8 @@ the ECO moved it.
 | spares used | one `core_clk` cluster | 8 of cluster 5_0's 17 (NOR2x1 0 and 1, NAND2x1 0, OAI21x1 0, INVx2 0 and 1, AOI22x1 0, SDFHx1 0); the spare check passes with the script's list | ef-5, own check |
 | masks changed | M1 to M4 and V1 to V3 only, the plan's aim | M1 to M4, V1 to V3, and M5 and V4 by one deletion on one net (three M5 shapes and two V4 vias, 0.008 and 0.001 um2); M6, M7, V5, V6 and the base layers unchanged | `make mask-table` on rb-3 |
 | uniform rate | at least 0.99 records/cycle | 0.9965 | signoff-ef-3 |
-| hot-group rate | at least 0.999 | 1.0 | signoff-ef-3 |
-| one-bank rate | at least 0.495 | 0.5 | signoff-ef-3 |
+| hot-group rate | one record per cycle (1.0) | 1.0 | bench-2.0, bench-2.1 |
+| one-bank rate | one record every two cycles (0.5) | 0.5 | bench-2.0, bench-2.1 |
 | line and branch coverage | at least 90% | 100%, 100% on the copy | signoff-ef-3 |
 | mutants caught | sign-off's bars | 29 of 30, 18 of 20 in control logic, on the copy | signoff-ef-3 |
 | faults of the flag | caught | 3 of 3 (flag cleared by STATS, cleared by an egress reset, read after its clear) | signoff-ef-3 |
