@@ -178,8 +178,8 @@ function: platform
 	  --out build/signoff/function
 
 # the whole sign-off on the final database and gds, with the team's own
-# checks beside it, for release 2.0 and for the ECO of release 2.1. Every
-# part runs, and the target fails if any failed.
+# checks beside it, for release 2.0 and for the ECOs of releases 2.1 and
+# 2.2. Every part runs, and the target fails if any failed.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv,
 # under the configuration's name, and the file is then committed.
 # SIGNOFF_JOBS sets each sign-off run's parallel jobs.
@@ -188,9 +188,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 OWN_CHECKS := check-scan check-reset-x check-clock-tree check-vt check-gds-layers check-final-floorplan check-spares
 .PHONY: signoff signoff-run own-checks own-checks-logged check-final-floorplan
-signoff: finish gds views error-flag error-flag-views
+signoff: finish gds views error-flag error-flag-views fifo-reset fifo-reset-views
 	mkdir -p build/checks
-	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-logged error-flag-run error-flag-checks
+	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-logged error-flag-run error-flag-checks \
+	  fifo-reset-run fifo-reset-checks
 
 signoff-run:
 	signoff run signoff/agg_combiner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee build/checks/signoff.log
@@ -247,7 +248,10 @@ trial-broken: views
 .PHONY: ci
 ci: model-check
 	$(MAKE) --no-print-directory -j2 function gpl
-	$(MAKE) --no-print-directory -j2 check early check-spares error-flag-function CHECK_DB=$(FLOW_DIR)/4_1_gpl.odb
+	$(MAKE) --no-print-directory -j2 check early check-spares fifo-reset-function CHECK_DB=$(FLOW_DIR)/4_1_gpl.odb
 
 # release 2.1, the error flag on release 2.0's spares
 include eco/error_flag/eco.mk
+
+# release 2.2, the crossing FIFO's pointer clear on release 2.1's spares
+include eco/fifo_reset/eco.mk

@@ -67,13 +67,19 @@ sign-off check or a script that has not been run yet say so.
    * - DR-6
      - One-way reset requests on the crossing FIFO let the read side pop
        words that the write side counts as dropped, miss a one-cycle pulse
-       and leave the pointers apart, so stale words are sent twice.
+       and leave the pointers apart, so stale words are sent twice. A
+       pointer cleared at the reset edge reaches the other side through its
+       own synchronizer, ahead of the request, so an idle FIFO shows a word
+       to read and a stale or never-written word is sent.
      - serious
      - Request and acknowledge handshake, request stretched until
-       acknowledged, drop count from the stopped pointers, both pointers
-       cleared, and neither side resumes until both have fallen.
+       acknowledged, drop count from the stopped pointers, each pointer
+       cleared only while the other side holds its synchronizer in clear
+       (the write pointer at the acknowledge, never at the reset edge), and
+       neither side resumes until both have fallen.
      - ``core_reset``, ``egress_reset``, ``reset_stages`` (full FIFO,
-       one-cycle pulses)
+       one-cycle pulses); ``make fifo-reset-skew`` (request delayed against
+       the pointer, egress phase swept), which fails on release 2.1's RTL
    * - DR-7
      - With ``out_ready`` low, back-to-back STATS or unknown opcodes overrun
        the response queue.

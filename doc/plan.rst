@@ -249,7 +249,17 @@ side in reset holds its request until the other side has stopped pushing or
 popping and has acknowledged. The words dropped at an egress reset are
 counted from the stopped pointers. Both pointers and their synchronizers are
 then cleared, and neither side resumes until request and acknowledge have
-both fallen. A reset pulse of one cycle is stretched to the full handshake.
+both fallen. An internal reset of one cycle is stretched to the full
+handshake.
+
+A reset never changes a pointer itself. Each pointer is cleared only while
+the other side holds its synchronizer of that pointer in clear: the write
+pointer when the write side sees the read side's acknowledge of its request
+or raises its own acknowledge, and the read pointer while the read side sees
+the write side's request or acknowledge. The pointer and the request cross
+through separate synchronizers, so a pointer cleared at the reset edge could
+reach the read side a cycle before the request and show it a non-Gray step
+as a word to read.
 
 A core reset alone empties the queues and pipelines, runs the init walk and
 empties the crossing FIFO. The output stage keeps the words it has already
@@ -1127,6 +1137,58 @@ seven-layer rules and fails on negative setup or hold at SS or FF, a slew
 miss, or a pin of an open net over 288 ps. Finish, GDS and the views then
 run on the ECO's database with release 2.0's stage scripts.
 
+Metal-only ECO (release 2.2)
+============================
+
+Release 2.2 clears the crossing FIFO's write pointer at the acknowledge of
+a reset request, as the section "Reset of one domain" states, instead of at
+the core reset's edge. The change is made on release 2.1's final database
+with one spare and new wires on M1 to M4, under the rules of release 2.1's
+ECO: no cell is added, removed, moved or resized, fill included, and M5 to
+M7 and V4 to V6 keep release 2.1's shapes. It lives in ``eco/fifo_reset`` as
+a design patch (the RTL), a bench patch (the skew testbench of the FIFO) and
+the ECO's script, and make applies release 2.1's patches and then these to a
+copy under ``build``.
+
+Netlist change
+--------------
+
+In the RTL the write pointer and its Gray copy are cleared on
+``(write_request & read_ack_seen) | ack_raise`` in place of
+``write_rst | ack_raise``. In release 2.0's netlist seven registers hold
+them (``write_pointer[3:0]`` and ``write_gray[2:0]``, since synthesis merged
+the top Gray bit with the top binary bit), and one net keeps all seven. It
+is the output of an OA21 whose B input is the inverted reset, so its value
+is (not reset) and (not ``ack_raise``). The change gives that input
+(not (``write_request`` and ``read_ack_seen``)) from a spare NAND2 whose
+inputs tap the two registers' positive nets.
+
+The ECO script finds these nets by truth tables over the write side's
+handshake registers (``write_request``, ``write_ack``, ``settle[1:0]``, the
+synchronized read request and acknowledge) and the reset copy that reaches
+the D pin of ``write_request``. It stops unless exactly one root net has the
+keep function, that net reaches the seven pointer registers and no other
+register, and one input of its driver carries the inverted reset. After the
+change it evaluates the keep net over all 128 assignments and stops unless
+it is (not acknowledged) and (not ``ack_raise``). The NAND2 is the free one
+nearest the OA21, in any cluster, since a gate makes no crossing. Taps
+follow release 2.1's rule: wire on M1 to M4 alone and at least 100 ps of
+setup slack at the driver.
+
+Layout change
+-------------
+
+The layout change follows release 2.1's. The script clears dont_touch on
+the spare and its cluster's tie net and sets it again on the tie net, opens
+only the nets of the rewired pins, stops if one of them reaches a clock or
+scan-enable pin or carries metal on M5 to M7 or V4 to V6, and reroutes them
+on M2 to M4 with every other net held. The router's check runs on the
+written database in a session of its own, and the timing session extracts
+it with sign-off's seven-layer rules and fails on negative setup or hold, a
+slew miss or a pin of an open net over 288 ps. The plan's estimate is one
+spare and about six open nets (the two taps, the new net, the OA21's old
+input net, the tie net and a neighbour).
+
 Releases
 ========
 
@@ -1162,3 +1224,11 @@ of release 2.0 are unchanged, so ``make signoff`` at a commit of 2.1 builds
 release 2.0's database with stage hashes equal to its release build, signs
 it off in its own configuration, and then makes the ECO, its views and its
 sign-off. Release 2.0 is also rebuilt from its own commit, ``cd30cba``.
+
+Release 2.2 is the crossing FIFO's ECO on release 2.1's final database
+(section "Metal-only ECO (release 2.2)"). Releases 2.0 and 2.1 clear the
+write pointer at the core reset's edge and can send a stale or never-written
+word after a core reset alone. ``make signoff`` at a commit of 2.2 builds
+release 2.0 and the ECO of release 2.1 as before, signs each off in its own
+configuration, and then makes the ECO of release 2.2, its views and its
+sign-off.

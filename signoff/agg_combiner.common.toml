@@ -68,12 +68,6 @@ from = ["u_egress.u_cdc_fifo.read_ack", "u_egress.u_cdc_fifo.read_request", "u_e
 reason = "reset handshake of the crossing FIFO, each signal through agg_sync"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_egress.u_cdc_fifo.write_gray", "u_egress.u_cdc_fifo.write_pointer[3]", "u_egress.u_cdc_fifo.read_gray", "u_egress.u_cdc_fifo.read_pointer[3]"]
-gated_by = ["u_egress.u_cdc_fifo.write_ack", "u_egress.u_cdc_fifo.write_request", "u_egress.u_cdc_fifo.read_ack", "u_egress.u_cdc_fifo.read_request"]
-reason = "Gray pointers of the crossing FIFO, whose synchronizers the reset handshake clears; synthesis merged each top Gray bit with the equal top bit of the binary pointer"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_egress.u_cdc_fifo.g_entry[*].word"]
 to = ["u_egress.u_out_stage.out_data", "u_egress.u_out_stage.spare_data"]
