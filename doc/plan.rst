@@ -1189,6 +1189,17 @@ slew miss or a pin of an open net over 288 ps. The plan's estimate is one
 spare and about six open nets (the two taps, the new net, the OA21's old
 input net, the tie net and a neighbour).
 
+On release 2.1 that gives the nets below. The keep net is
+``u_egress/u_cdc_fifo/_07460_``, driven by the OA21 ``_11219_``, whose B
+input took ``_07425_``, the inverted reset from ``core_rst[6]``. The spare
+is ``spare_7_4_NAND2x1_0``, 8.2 um from the OA21, and the change opens five
+nets: ``write_request`` and ``read_ack_seen`` of the FIFO (752.8 ps and
+201.3 ps of setup slack at their drivers), the new net
+``u_egress/u_cdc_fifo/pointer_clear_n``, ``_07425_`` and the cluster's tie
+net. Every one of them lay on M1 to M4 before the change. Hold at the
+pointer registers read 45.2 ps at FF before routing, so no delay cell is
+used.
+
 Releases
 ========
 
