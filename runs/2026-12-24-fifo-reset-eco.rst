@@ -134,6 +134,23 @@ routing took 136 s.
      - 212.1 ps
      - 71.4 ps
 
+Sign-off
+========
+
+On rb-4 release 2.0's configuration gave SIGNOFF PASS (signoff-17, 30
+passed), release 2.1's SIGNOFF PASS (signoff-ef-4, 31) and release 2.2's
+SIGNOFF PASS (signoff-fr-1, 31, with equiv 6 of 6, rtl 7 of 7, frozen 13 of
+13 and goals 10 of 10), and the own checks of all three pass. The goal
+figures against release 2.1::
+
+   cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0, nets_rerouted 5
+
+``--release`` gave SIGNOFF PASS for release 2.0 (31 passed) and release 2.2
+(32 passed). The first ``--release`` of release 2.1 was killed by the
+kernel's out-of-memory handler while CI and the two other ``--release``
+runs shared the machine, and its rerun gave SIGNOFF PASS (32 passed). The drc group of
+release 2.2's configuration passed on ``--seed`` 1, 2 and 3.
+
 Not run or not read
 ===================
 

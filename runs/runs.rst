@@ -5,7 +5,7 @@ Runs
 Each row is one run of the flow on eight threads, and the closing runs
 (synth-3 to signoff-4, synth-4 to signoff-5, synth-5 to signoff-6) and the
 release 1.2 build (synth-6 to signoff-7) and the release 2.0 builds (rb-1, rb-2) on ten. The eco-4s, eco-5 and
-eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7 and ef-1 to ef-4 took ten. Setup slack is at SS and hold at FF. Up to
+eco-6g to eco-6w runs took four or five, se-1 and se-2 three to five, as each row says, and eco-t1 and eco-t2 two. The ECO runs sc-1 to sc-7, ef-1 to ef-4 and fr-1 took ten. Setup slack is at SS and hold at FF. Up to
 placement the clocks are ideal and the parasitics estimated. From the clock
 tree on the clocks are propagated, with estimated parasitics up to global
 routing and extracted ones after detailed routing.
@@ -1195,6 +1195,56 @@ here is an estimate.
      -
      -
      -
+   * - synth-10, place-13, cts-19, grt-17, route-15, eco-15, ef-5 (rb-4)
+     - build of releases 2.0 and 2.1 from an empty build folder on a new machine, stage scripts of ``9c6a2ce``; figures equal to rb-3's
+     - +8.3 ps (eco), +8.3 ps (ECO)
+     - not read
+     - 0
+     - +2.0 ps (eco), +1.7 ps (ECO)
+     - 0
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - fr-1
+     - release 2.2's ECO on ef-5 at ``5168ed6``: one spare NAND2, 5 nets rerouted on M1 to M4, 0 router violations, 0 in the router's check of 4 tiles; 181.6 ps setup and 39.1 ps hold through the rerouted nets
+     - +8.3 ps
+     - not read
+     - 0
+     - +1.7 ps
+     - 0
+     - 0
+     - 74,654
+     - 12,732.0 um2
+   * - signoff-17, signoff-ef-4, signoff-fr-1
+     - ``make signoff --record`` parts on rb-4 with the scripts and configurations of ``5168ed6``, unchanged at ``db8ef44``: SIGNOFF PASS with 30, 31 and 31 passed; own checks of all three pass, the skew test passing on the copy and failing on release 2.1's RTL
+     - +8.3 ps
+     - not read
+     - 0
+     - +1.7 ps at FF
+     - 0
+     - DRC and LVS pass
+     - 74,654
+     - 12,732.0 um2
+   * - ci-2.2
+     - ``.ci/run`` in a clean clone of ``6b61b62`` with an empty home: passes in 1,427 s beside three ``--release`` runs, the skew test passing on release 2.2's copy and failing on release 2.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.0c, release-2.1b, release-2.2, drc-fr-s1 to drc-fr-s3
+     - ``--release`` on rb-4: release 2.0 SIGNOFF PASS (31 passed), release 2.2 SIGNOFF PASS (32 passed), record equal to ``runs/signoff.csv``; the first ``--release`` of release 2.1 was killed by the kernel's out-of-memory handler while CI and two other ``--release`` runs shared the machine, and its rerun (release-2.1b) gave SIGNOFF PASS (32 passed); drc of release 2.2's configuration on seeds 1, 2 and 3 passes; ``make fifo-reset-trial`` passes
+     -
+     -
+     -
+     -
+     -
+     - DRC 0 on every draw
+     -
+     -
 
 From route-2 on, slack is read from the extraction of the routed wires, read
 into each corner.
@@ -1209,5 +1259,5 @@ eco stage", "Frozen outline and CI through placement", "Hand-off views and
 placement trial", "Closing run", "Release 1.0, first build", "Eco stage:
 threshold-voltage swaps and pin joins", "Second closing run", "Release
 1.0", "Eco stage: held wiring", "Third closing run", "Re-spin: release 2.0", "Eco stage: clock spacing
-trial", "Scan enable: slew at the SE pins", "Release 1.2", "Statistics-clear ECO" and "Error-flag ECO:
-release 2.1" describe the runs that decided something.
+trial", "Scan enable: slew at the SE pins", "Release 1.2", "Statistics-clear ECO", "Error-flag ECO:
+release 2.1" and "Crossing FIFO pointer clear: release 2.2" describe the runs that decided something.
